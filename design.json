@@ -1,0 +1,26 @@
+{
+  "top": "lecce_rfe",
+  "files": ["rtl/*.sv"],
+  "inc": ["rtl"],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "fab_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lecce_rfe_tb",
+    "files": ["tb/lecce_rfe_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rfe_model.py",
+  "macros": ["fakeram7_2048x39", "fakeram7_256x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lecce_rfe_func.sdc"]},
+  "goal": {"figure": "drain_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

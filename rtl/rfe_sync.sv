@@ -1,0 +1,19 @@
+module rfe_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  // no reset: the chain flushes while its clock runs, and a reset
+  // synchronizer is built from this same chain
+  logic [STAGES-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    stage <= {stage[STAGES-2:0], async_in};
+  end
+
+  assign sync_out = stage[STAGES-1];
+
+endmodule
