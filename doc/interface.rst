@@ -468,7 +468,8 @@ follows.
      - takes effect for that symbol if the write is carried out before its
        last sample is written, else for the next one
    * - write to ``SYNC_START`` and ``frm_sf`` in the same cycle
-     - the counter is loaded with the value from before the write
+     - the ``frm_sf`` loads the value of an earlier write, if one is
+       waiting, and the new value is loaded at the following ``frm_sf``
    * - write 1 to a sticky bit in the cycle in which it is set again
      - the bit stays set
    * - access in the first cycle after a core reset ends

@@ -274,9 +274,10 @@ Sequencer (``rfe_seq``)
    * - ``line_enable[3:0]``, ``err_enable[3:0]``, ``mu0`` to ``mu3``,
        ``sync_pos0`` to ``sync_pos3``, ``ref_exp0`` to ``ref_exp3``,
        ``probe_len0`` to ``probe_len3``, ``sync_start0`` to
-       ``sync_start3``
+       ``sync_start3``, ``sync_start_write[3:0]``
      - in
-     - configuration from the register file
+     - configuration from the register file, and a pulse for each write
+       of ``SYNC_START``
    * - ``probe_line[1:0]``, ``probe_index[6:0]``, ``probe_code[1:0]``
      - out, out, in
      - probe element lookup in the register file

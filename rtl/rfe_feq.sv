@@ -1,0 +1,930 @@
+module rfe_feq (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         hold,
+
+  // output phase record
+  input  logic         op_start,
+  input  logic [1:0]   op_line,
+  input  logic [4:0]   op_exp,
+  input  logic         op_sync,
+  input  logic [1:0]   op_probe,
+  input  logic [3:0]   op_mu,
+  input  logic [4:0]   op_ref_exp,
+  output logic         op_active,
+  output logic         op_done,
+
+  // coefficient memories
+  input  logic [3:0]   fq_rd_en,
+  input  logic [7:0]   fq_rd_addr,
+  input  logic [255:0] fq_rd_data0,
+  input  logic [255:0] fq_rd_data1,
+  input  logic [255:0] fq_rd_data2,
+  input  logic [255:0] fq_rd_data3,
+  input  logic         fq_rd_valid0,
+  input  logic         fq_rd_valid1,
+  input  logic         fq_rd_valid2,
+  input  logic         fq_rd_valid3,
+  output logic [3:0]   fq_wr_en,
+  output logic [7:0]   fq_wr_addr,
+  output logic [255:0] fq_wr_data,
+  input  logic [7:0]   query_addr,
+  output logic         query_busy,
+
+  // from the split
+  input  logic         sp_coef_hold_take,
+  input  logic         sp_coef_pair_take,
+  input  logic [7:0]   sp_pair_word_a,
+  input  logic [7:0]   sp_pair_word_b,
+  input  logic         sp_pair_single,
+  input  logic         sp_pair_last,
+  input  logic         sp_select_live,
+  input  logic         sp_select_pair_end,
+  input  logic [1:0]   sp_select_beat,
+  input  logic         sp_select_word0,
+  input  logic         sp_select_last,
+  input  logic [10:0]  sp_select_index,
+  input  logic [127:0] sp_tone,
+
+  // beats to the tone output
+  output logic         beat_valid,
+  output logic [127:0] beat_data,
+  output logic [4:0]   beat_exp,
+  output logic [1:0]   beat_line,
+  output logic [10:0]  beat_index,
+  output logic         beat_err,
+  output logic         beat_last
+);
+
+  localparam int WIDTH = 34;
+  localparam int FLIGHT_DEPTH = 8;
+  localparam int WRITE_DEPTH = 4;
+
+  typedef logic [WIDTH-1:0] row_t;
+
+  typedef struct packed {
+    logic        live;
+    logic        pair_end;
+    logic        update;
+    logic [1:0]  beat;
+    logic        word0;
+    logic        slot;
+    logic        last;
+    logic [10:0] index;
+    logic [7:0]  pattern;
+  } token_t;
+
+  typedef struct packed {
+    logic [255:0] word_a;
+    logic [255:0] word_b;
+    logic [7:0]   address_a;
+    logic [7:0]   address_b;
+    logic         single;
+    logic         last;
+  } pair_t;
+
+  typedef struct packed {
+    logic valid;
+    logic slot;
+  } write_token_t;
+
+  function automatic logic [31:0] lane(input logic [255:0] word, input logic [2:0] index);
+    return word[32 * index +: 32];
+  endfunction
+
+  // word 0 pairs lane j with lane 8 - j, every other word with lane 7 - j
+  function automatic logic [2:0] partner_lane(input logic [1:0] beat, input logic word0,
+                                              input logic odd);
+    if (word0) begin
+      return odd ? {1'b1, ~beat[0], 1'b1} : {1'b1, beat[0], 1'b0};
+    end
+    return odd ? {~beat, 1'b0} : {~beat, 1'b1};
+  endfunction
+
+  // lanes of a beat: A 2m, B partner, A 2m+1, B partner
+  function automatic logic [127:0] beat_lanes(input logic [255:0] word_a,
+                                              input logic [255:0] word_b,
+                                              input logic [1:0] beat, input logic word0);
+    return {lane(word_b, partner_lane(beat, word0, 1'b1)), lane(word_a, {beat, 1'b1}),
+            lane(word_b, partner_lane(beat, word0, 1'b0)), lane(word_a, {beat, 1'b0})};
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic [23:0] value);
+    if (!value[23] & (value[22:15] != 8'h00)) begin
+      return 16'h7fff;
+    end
+    if (value[23] & (value[22:15] != 8'hff)) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic [17:0] extend(input logic [15:0] value);
+    return {{2{value[15]}}, value};
+  endfunction
+
+  // radix-4 booth rows of x * y, or of -(x * y), plus the correction row.
+  // Each row keeps 19 bits with its sign bit inverted, and the correction
+  // row carries the constant that stands for all the sign extensions.
+  localparam row_t SIGN_CONSTANT = row_t'(0) - (row_t'(21845) << 18);
+
+  function automatic logic [8:0][WIDTH-1:0] booth_rows(input logic [17:0] x,
+                                                        input logic [15:0] y,
+                                                        input logic negate);
+    logic [8:0][WIDTH-1:0] rows;
+    logic [18:0] single;
+    logic [18:0] double;
+    logic [18:0] part;
+    logic [16:0] digits;
+    logic one;
+    logic two;
+    logic minus;
+    single = {x[17], x};
+    double = {x, 1'b0};
+    digits = {y, 1'b0};
+    rows = '0;
+    rows[8] = SIGN_CONSTANT;
+    for (int i = 0; i < 8; i++) begin
+      one = digits[2 * i + 1] ^ digits[2 * i];
+      two = (digits[2 * i + 2] & !digits[2 * i + 1] & !digits[2 * i])
+          | (!digits[2 * i + 2] & digits[2 * i + 1] & digits[2 * i]);
+      minus = digits[2 * i + 2] & !(digits[2 * i + 1] & digits[2 * i]);
+      minus = negate ? ((one | two) & !minus) : minus;
+      part = (({19{one}} & single) | ({19{two}} & double)) ^ {19{minus}};
+      rows[i] = row_t'({!part[18], part[17:0]}) << (2 * i);
+      rows[8][2 * i] = minus;
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [1:0][WIDTH-1:0] carry_save(input row_t a, input row_t b,
+                                                       input row_t c);
+    logic [1:0][WIDTH-1:0] result;
+    result[0] = a ^ b ^ c;
+    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  // eighteen rows to four in four adder levels
+  function automatic logic [3:0][WIDTH-1:0] compress(input logic [17:0][WIDTH-1:0] rows);
+    logic [11:0][WIDTH-1:0] level1;
+    logic [7:0][WIDTH-1:0] level2;
+    logic [5:0][WIDTH-1:0] level3;
+    logic [3:0][WIDTH-1:0] result;
+    for (int i = 0; i < 6; i++) begin
+      level1[2 * i +: 2] = carry_save(rows[3 * i], rows[3 * i + 1], rows[3 * i + 2]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      level2[2 * i +: 2] = carry_save(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
+    end
+    level3[1:0] = carry_save(level2[0], level2[1], level2[2]);
+    level3[3:2] = carry_save(level2[3], level2[4], level2[5]);
+    level3[5:4] = level2[7:6];
+    result[1:0] = carry_save(level3[0], level3[1], level3[2]);
+    result[3:2] = carry_save(level3[3], level3[4], level3[5]);
+    return result;
+  endfunction
+
+  // x * y - x' * y' or x * y' + x' * y, with 2^12 added for the rounding
+  // of Z (two halves at bit 11 of the two correction rows)
+  function automatic logic [3:0][WIDTH-1:0] product_rows(input logic [17:0] x_first,
+                                                         input logic [15:0] y_first,
+                                                         input logic [17:0] x_second,
+                                                         input logic [15:0] y_second,
+                                                         input logic negate,
+                                                         input logic round);
+    logic [8:0][WIDTH-1:0] first;
+    logic [8:0][WIDTH-1:0] second;
+    first = booth_rows(x_first, y_first, 1'b0);
+    second = booth_rows(x_second, y_second, negate);
+    first[8][11] = round;
+    second[8][11] = round;
+    return compress({second, first});
+  endfunction
+
+  function automatic row_t add4(input logic [3:0][WIDTH-1:0] rows);
+    logic [1:0][WIDTH-1:0] first;
+    logic [1:0][WIDTH-1:0] second;
+    first = carry_save(rows[0], rows[1], rows[2]);
+    second = carry_save(first[0], first[1], rows[3]);
+    return second[0] + second[1];
+  endfunction
+
+  // tone numbers of the lanes of a beat
+  function automatic logic [7:0] lane_pattern(input logic [10:0] index);
+    logic [3:0][10:0] tones;
+    logic [7:0] bits;
+    tones[0] = index;
+    tones[1] = (index == 11'd0) ? 11'd1024 : 11'd0 - index;
+    tones[2] = index + 11'd256;
+    tones[3] = 11'd1792 - index;
+    for (int l = 0; l < 4; l++) begin
+      bits[2 * l] = ^(tones[l] & 11'h5b1);
+      bits[2 * l + 1] = ^(tones[l] & 11'h36d);
+    end
+    return bits;
+  endfunction
+
+  // gated clocks
+  logic coef_clock;
+  logic multiply_clock;
+  logic error_clock;
+
+  rfe_icg u_gate_coef (
+    .clk         (clk),
+    .enable      (!hold),
+    .test_enable (test_mode),
+    .gated_clk   (coef_clock)
+  );
+
+  rfe_icg u_gate_multiply (
+    .clk         (clk),
+    .enable      (!hold),
+    .test_enable (test_mode),
+    .gated_clk   (multiply_clock)
+  );
+
+  rfe_icg u_gate_error (
+    .clk         (clk),
+    .enable      (!hold),
+    .test_enable (test_mode),
+    .gated_clk   (error_clock)
+  );
+
+  // record values held for the phase
+  logic        align_left;
+  logic [4:0]  align_amount;
+  logic [15:0] align_mask;
+  logic        probe_nonzero;
+  logic        probe_negative;
+  logic [5:0]  exponent_gap;
+
+  assign exponent_gap = {1'b0, op_exp} - {1'b0, op_ref_exp};
+
+  always_ff @(posedge clk) begin
+    if (op_start) begin
+      align_left <= !exponent_gap[5];
+      align_amount <= exponent_gap[5] ? 5'(~exponent_gap) : exponent_gap[4:0];
+      if (exponent_gap[5]) begin
+        align_mask <= 16'((32'd1 << 5'(~exponent_gap)) - 32'd1);
+      end else if (exponent_gap[4:0] >= 5'd16) begin
+        align_mask <= 16'hffff;
+      end else begin
+        align_mask <= {1'b0, ~((15'd1 << (5'd15 - exponent_gap[4:0])) - 15'd1)};
+      end
+      probe_nonzero <= op_probe[0];
+      probe_negative <= op_probe[0] & op_probe[1];
+    end
+  end
+
+  // coefficient capture
+  // A bus access in held cycles reloads the memory's capture register, so
+  // the word of an equalizer read is copied in the one cycle in which it is
+  // known to be there, and taken from the copy afterwards.
+  logic [255:0] coef_capture;
+  logic [255:0] coef_landed;
+  logic [255:0] coef_word;
+  logic         coef_valid;
+  logic [1:0]   coef_age;
+  logic         land;
+
+  always_comb begin
+    case (op_line)
+      2'd0: coef_capture = fq_rd_data0;
+      2'd1: coef_capture = fq_rd_data1;
+      2'd2: coef_capture = fq_rd_data2;
+      default: coef_capture = fq_rd_data3;
+    endcase
+  end
+
+  always_comb begin
+    case (op_line)
+      2'd0: coef_valid = fq_rd_valid0;
+      2'd1: coef_valid = fq_rd_valid1;
+      2'd2: coef_valid = fq_rd_valid2;
+      default: coef_valid = fq_rd_valid3;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_age <= 2'b00;
+    end else begin
+      coef_age <= {coef_age[0], fq_rd_en != 4'b0000};
+    end
+  end
+
+  assign land = coef_age[1];
+
+  always_ff @(posedge clk) begin
+    if (land) begin
+      coef_landed <= coef_capture;
+    end
+  end
+
+  assign coef_word = land ? coef_capture : coef_landed;
+
+  // coefficient pair
+  logic [255:0] coef_first;
+  pair_t        coef_pair;
+
+  always_ff @(posedge coef_clock) begin
+    if (sp_coef_hold_take) begin
+      coef_first <= coef_word;
+    end
+    if (sp_coef_pair_take) begin
+      coef_pair <= '{coef_first, coef_word, sp_pair_word_a, sp_pair_word_b,
+                     sp_pair_single, sp_pair_last};
+    end
+  end
+
+  // pipeline tokens
+  // A token stands for one beat of the split (Z work) or for the update of
+  // a beat (update work). On a sync symbol the two come on alternate cycles
+  // and share the multipliers.
+  token_t select_token;
+  token_t operand_token;
+  token_t product_token;
+  token_t partial_token;
+  token_t scaled_token;
+  token_t shift_token;
+  token_t aligned_token;
+  token_t error_token;
+  logic   select_tone;
+  logic   select_update;
+  logic   update_slot;
+
+  assign select_tone = sp_select_live | sp_select_pair_end;
+  assign select_update = error_token.live | error_token.pair_end;
+
+  always_comb begin
+    select_token = '0;
+    if (select_tone) begin
+      select_token = '{
+        live:     sp_select_live,
+        pair_end: sp_select_pair_end,
+        update:   1'b0,
+        beat:     sp_select_beat,
+        word0:    sp_select_word0,
+        slot:     update_slot,
+        last:     sp_select_last,
+        index:    sp_select_index,
+        pattern:  8'd0
+      };
+    end else if (select_update) begin
+      select_token = error_token;
+      select_token.update = 1'b1;
+    end
+  end
+
+  // Bubbles of the last pair can still be on their way when a phase ends,
+  // and would turn into updates in a following sync phase, so every token
+  // is cleared at the start of a phase.
+  always_ff @(posedge clk) begin
+    if (!rst_n | op_start) begin
+      operand_token <= '0;
+      product_token <= '0;
+      partial_token <= '0;
+      scaled_token <= '0;
+      shift_token <= '0;
+      aligned_token <= '0;
+      error_token <= '0;
+    end else if (!hold) begin
+      operand_token <= select_token;
+      product_token <= operand_token;
+      partial_token <= product_token;
+      scaled_token <= partial_token;
+      shift_token <= '0;
+      if (op_sync & !scaled_token.update & (scaled_token.live | scaled_token.pair_end)) begin
+        shift_token <= scaled_token;
+        shift_token.pattern <= lane_pattern(scaled_token.index);
+      end
+      aligned_token <= shift_token;
+      error_token <= aligned_token;
+    end
+  end
+
+  // update pairs, used in turn
+  logic pair_load;
+  logic pair_update;
+
+  assign pair_load = !hold & op_sync & sp_select_pair_end;
+  assign pair_update = scaled_token.update & scaled_token.live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_slot <= 1'b0;
+    end else if (op_start) begin
+      update_slot <= 1'b0;
+    end else if (pair_load) begin
+      update_slot <= !update_slot;
+    end
+  end
+
+  // coefficient select
+  pair_t [1:0]  update_pair;
+  logic [127:0] coef_select;
+
+  always_ff @(posedge coef_clock) begin
+    if (select_tone) begin
+      coef_select <= beat_lanes(coef_pair.word_a, coef_pair.word_b, sp_select_beat,
+                                sp_select_word0);
+    end else begin
+      coef_select <= beat_lanes(update_pair[error_token.slot].word_a,
+                                update_pair[error_token.slot].word_b,
+                                error_token.beat, error_token.word0);
+    end
+  end
+
+  // multiplicand, the split's tone or the update term v
+  logic [17:0] operand_real [4];
+  logic [17:0] operand_imag [4];
+  logic [17:0] vector_real [4];
+  logic [17:0] vector_imag [4];
+
+  always_ff @(posedge coef_clock) begin
+    for (int l = 0; l < 4; l++) begin
+      if (select_tone) begin
+        operand_real[l] <= extend(sp_tone[32 * l + 16 +: 16]);
+        operand_imag[l] <= extend(sp_tone[32 * l +: 16]);
+      end else begin
+        operand_real[l] <= vector_real[l];
+        operand_imag[l] <= vector_imag[l];
+      end
+    end
+  end
+
+  // products
+  logic [3:0][WIDTH-1:0] product_real [4];
+  logic [3:0][WIDTH-1:0] product_imag [4];
+
+  for (genvar l = 0; l < 4; l++) begin : g_product
+    logic [15:0] w_real;
+    logic [15:0] w_imag;
+
+    assign w_real = coef_select[32 * l + 16 +: 16];
+    assign w_imag = coef_select[32 * l +: 16];
+
+    always_ff @(posedge multiply_clock) begin
+      product_real[l] <= product_rows(operand_real[l], w_real, operand_imag[l], w_imag, 1'b1,
+                                      !operand_token.update);
+      product_imag[l] <= product_rows(operand_real[l], w_imag, operand_imag[l], w_real, 1'b0,
+                                      !operand_token.update);
+    end
+  end
+
+  // sums over two cycles: the low 17 bits with their carry, then the rest
+  typedef struct packed {
+    logic [16:0] upper_a;
+    logic [16:0] upper_b;
+    logic        carry;
+    logic [3:0]  low;
+    logic        sticky;
+  } partial_t;
+
+  function automatic partial_t partial_sum(input logic [3:0][WIDTH-1:0] rows);
+    logic [1:0][WIDTH-1:0] first;
+    logic [1:0][WIDTH-1:0] second;
+    logic [17:0] low;
+    first = carry_save(rows[0], rows[1], rows[2]);
+    second = carry_save(first[0], first[1], rows[3]);
+    low = {1'b0, second[0][16:0]} + {1'b0, second[1][16:0]};
+    return '{second[0][WIDTH-1:17], second[1][WIDTH-1:17], low[17], low[16:13],
+             low[12:0] != 13'd0};
+  endfunction
+
+  // v from bit 13 up, and a flag for the bits below
+  function automatic logic [21:0] finish_sum(input partial_t partial);
+    logic [16:0] upper;
+    upper = partial.upper_a + partial.upper_b + {16'd0, partial.carry};
+    return {upper, partial.low, partial.sticky};
+  endfunction
+
+  partial_t sum_real [4];
+  partial_t sum_imag [4];
+
+  always_ff @(posedge multiply_clock) begin
+    for (int l = 0; l < 4; l++) begin
+      sum_real[l] <= partial_sum(product_real[l]);
+      sum_imag[l] <= partial_sum(product_imag[l]);
+    end
+  end
+
+  // Z rounded by 13, or the update term floored by 13 + MU with its tie flag
+  function automatic logic [21:0] scale(input logic [21:0] summed, input logic update,
+                                        input logic [3:0] mu);
+    logic [20:0] upper;
+    logic [20:0] kept;
+    logic        sticky;
+    logic        tie;
+    upper = summed[21:1];
+    if (!update) begin
+      tie = !summed[0] & (upper[20] | (upper == 21'd0));
+      return {6'd0, saturate({{3{upper[20]}}, upper} - {23'd0, tie})};
+    end
+    kept = 21'(signed'(upper) >>> mu);
+    sticky = summed[0] | ((upper & ((21'd1 << mu) - 21'd1)) != 21'd0);
+    tie = kept[0] & !sticky & upper[20];
+    return {kept, tie};
+  endfunction
+
+  logic [21:0] scaled_real [4];
+  logic [21:0] scaled_imag [4];
+  logic [127:0] tone_value;
+
+  always_ff @(posedge multiply_clock) begin
+    for (int l = 0; l < 4; l++) begin
+      scaled_real[l] <= scale(finish_sum(sum_real[l]), partial_token.update, op_mu);
+      scaled_imag[l] <= scale(finish_sum(sum_imag[l]), partial_token.update, op_mu);
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      tone_value[32 * l +: 32] = {scaled_real[l][15:0], scaled_imag[l][15:0]};
+    end
+  end
+
+  // coefficient update, written back into its pair
+  // With T = S >> (13 + MU), R(S, 14 + MU) is (T >> 1) plus the low bit of
+  // T, except for a negative tie, which has T odd and rounds down.
+  function automatic logic [15:0] update_part(input logic [15:0] coefficient,
+                                              input logic [21:0] scaled);
+    logic [23:0] total;
+    total = {{8{coefficient[15]}}, coefficient}
+          + {{4{scaled[21]}}, scaled[21:2]}
+          + {23'd0, scaled[1] & !scaled[0]};
+    return saturate(total);
+  endfunction
+
+  logic [127:0] old_lanes;
+  logic [127:0] new_lanes;
+  pair_t        updated_pair;
+
+  always_ff @(posedge coef_clock) begin
+    old_lanes <= beat_lanes(update_pair[partial_token.slot].word_a,
+                            update_pair[partial_token.slot].word_b,
+                            partial_token.beat, partial_token.word0);
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      new_lanes[32 * l +: 32] = {update_part(old_lanes[32 * l + 16 +: 16], scaled_real[l]),
+                                 update_part(old_lanes[32 * l +: 16], scaled_imag[l])};
+    end
+    // Lanes are replaced with constant slices, because an indexed part-select
+    // write is read by Yosys as a shift that the netlist simulation loses.
+    updated_pair = update_pair[scaled_token.slot];
+    for (int j = 0; j < 8; j++) begin
+      if (3'(j) == {scaled_token.beat, 1'b0}) begin
+        updated_pair.word_a[32 * j +: 32] = new_lanes[31:0];
+      end
+      if (3'(j) == {scaled_token.beat, 1'b1}) begin
+        updated_pair.word_a[32 * j +: 32] = new_lanes[95:64];
+      end
+      if (3'(j) == partner_lane(scaled_token.beat, scaled_token.word0, 1'b0)) begin
+        updated_pair.word_b[32 * j +: 32] = new_lanes[63:32];
+      end
+      if (3'(j) == partner_lane(scaled_token.beat, scaled_token.word0, 1'b1)) begin
+        updated_pair.word_b[32 * j +: 32] = new_lanes[127:96];
+      end
+    end
+  end
+
+  always_ff @(posedge coef_clock) begin
+    for (int i = 0; i < 2; i++) begin
+      if (pair_load & (update_slot == 1'(i))) begin
+        update_pair[i] <= coef_pair;
+      end
+      if (pair_update & (scaled_token.slot == 1'(i))) begin
+        update_pair[i] <= updated_pair;
+      end
+    end
+  end
+
+  // write-back, two and four cycles after the pair's last update
+  write_token_t [WRITE_DEPTH-1:0] write_line;
+  write_token_t                   write_trigger;
+  logic                           slot_a;
+  logic                           slot_b;
+  logic                           load_a;
+  logic                           load_b;
+  logic                           write_pending;
+  logic                           write_last;
+  logic                           write_issue;
+
+  assign write_trigger = '{
+    valid: scaled_token.update & scaled_token.pair_end,
+    slot:  scaled_token.slot
+  };
+  assign slot_a = write_line[1].slot;
+  assign slot_b = write_line[3].slot;
+  assign load_a = write_line[1].valid;
+  assign load_b = write_line[3].valid & !update_pair[slot_b].single;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | op_start) begin
+      write_line <= '0;
+      write_pending <= 1'b0;
+      write_last <= 1'b0;
+      fq_wr_addr <= 8'd0;
+    end else if (!hold) begin
+      write_line <= {write_line[WRITE_DEPTH-2:0], write_trigger};
+      write_pending <= load_a | load_b;
+      write_last <= load_a ? (update_pair[slot_a].single & update_pair[slot_a].last)
+                           : update_pair[slot_b].last;
+      fq_wr_addr <= load_a ? update_pair[slot_a].address_a : update_pair[slot_b].address_b;
+    end
+  end
+
+  // word 0 and word 2 are one word: lanes 0 to 3 come from the A side
+  always_ff @(posedge coef_clock) begin
+    if (load_a) begin
+      fq_wr_data <= update_pair[slot_a].single ? {update_pair[slot_a].word_b[255:128],
+                                                  update_pair[slot_a].word_a[127:0]}
+                                               : update_pair[slot_a].word_a;
+    end else if (load_b) begin
+      fq_wr_data <= update_pair[slot_b].word_b;
+    end
+  end
+
+  assign fq_wr_en = {4{write_pending & !hold}} & (4'b0001 << op_line);
+  assign write_issue = write_pending & !hold;
+
+  // words in flight, in read order
+  logic [FLIGHT_DEPTH-1:0] flight_valid;
+  logic [7:0]              flight_address [FLIGHT_DEPTH];
+  logic [2:0]              flight_head;
+  logic [2:0]              flight_tail;
+  logic                    read_issue;
+
+  assign read_issue = op_sync & (fq_rd_en != 4'b0000);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | op_start) begin
+      flight_valid <= '0;
+      flight_head <= 3'd0;
+      flight_tail <= 3'd0;
+    end else begin
+      for (int i = 0; i < FLIGHT_DEPTH; i++) begin
+        if (read_issue & (flight_tail == 3'(i))) begin
+          flight_valid[i] <= 1'b1;
+        end
+        if (write_issue & (flight_head == 3'(i))) begin
+          flight_valid[i] <= 1'b0;
+        end
+      end
+      if (read_issue) begin
+        flight_tail <= flight_tail + 3'd1;
+      end
+      if (write_issue) begin
+        flight_head <= flight_head + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      flight_address[flight_tail] <= fq_rd_addr;
+    end
+  end
+
+  always_comb begin
+    query_busy = 1'b0;
+    for (int i = 0; i < FLIGHT_DEPTH; i++) begin
+      query_busy = query_busy | (flight_valid[i] & (flight_address[i] == query_addr));
+    end
+  end
+
+  // alignment to the reference exponent, in two steps
+  // The mask is fixed for the phase. On a left shift it marks the bits that
+  // must equal the sign, and its top bit a shift of 16 or more, where even
+  // -1 overflows. On a right shift it marks the bits shifted out below T.
+  function automatic logic [17:0] align_shift(input logic [15:0] value, input logic left,
+                                              input logic [4:0] amount,
+                                              input logic [15:0] mask);
+    logic [15:0] moved;
+    logic        flag;
+    if (left) begin
+      moved = value << amount;
+      flag = (((value[14:0] ^ {15{value[15]}}) & mask[14:0]) != 15'd0)
+           | (mask[15] & (value != 16'd0));
+    end else begin
+      moved = 16'(signed'(value) >>> amount);
+      flag = moved[0] & ((value & mask) == 16'd0) & value[15];
+    end
+    return {value[15], flag, moved};
+  endfunction
+
+  // for a right shift, (T >> 1) plus the low bit of T unless it is a tie
+  function automatic logic [15:0] align_finish(input logic [17:0] first, input logic left);
+    if (left) begin
+      if (first[16]) begin
+        return first[17] ? 16'h8000 : 16'h7fff;
+      end
+      return first[15:0];
+    end
+    return {first[15], first[15:1]} + {15'd0, first[0] & !first[16]};
+  endfunction
+
+  function automatic logic [15:0] error_part(input logic [15:0] aligned, input logic nonzero,
+                                             input logic negative);
+    logic [23:0] reference;
+    reference = !nonzero ? 24'd0 : negative ? 24'hffe000 : 24'h002000;
+    return saturate(reference - {{8{aligned[15]}}, aligned});
+  endfunction
+
+  // -e directly from Z, so that v needs no negation: -sat16(x) is x
+  // limited to -32767 to 32768
+  function automatic logic [16:0] error_negated(input logic [15:0] aligned,
+                                                input logic nonzero, input logic negative);
+    logic [23:0] reference;
+    logic [23:0] value;
+    reference = !nonzero ? 24'd0 : negative ? 24'hffe000 : 24'h002000;
+    value = {{8{aligned[15]}}, aligned} - reference;
+    if (!value[23] & (value[22:15] != 8'h00) & (value[22:0] != 23'h008000)) begin
+      return 17'h08000;
+    end
+    if (value[23] & ((value[22:15] != 8'hff) | (value[14:0] == 15'd0))) begin
+      return 17'h18001;
+    end
+    return value[16:0];
+  endfunction
+
+  function automatic logic [17:0] signed_term(input logic [15:0] value,
+                                              input logic [16:0] negated,
+                                              input logic nonzero, input logic negative);
+    if (!nonzero) begin
+      return 18'd0;
+    end
+    return negative ? {negated[16], negated} : extend(value);
+  endfunction
+
+  logic [17:0]  align_first [8];
+  logic [15:0]  aligned [8];
+  logic [15:0]  error_real [4];
+  logic [15:0]  error_imag [4];
+  logic [16:0]  negated_real [4];
+  logic [16:0]  negated_imag [4];
+  logic [127:0] delay_first;
+  logic [127:0] delay_second;
+  logic [127:0] error_value;
+
+  always_ff @(posedge error_clock) begin
+    for (int l = 0; l < 4; l++) begin
+      align_first[2 * l] <= align_shift(scaled_real[l][15:0], align_left, align_amount,
+                                        align_mask);
+      align_first[2 * l + 1] <= align_shift(scaled_imag[l][15:0], align_left, align_amount,
+                                            align_mask);
+    end
+    for (int i = 0; i < 8; i++) begin
+      aligned[i] <= align_finish(align_first[i], align_left);
+    end
+    for (int l = 0; l < 4; l++) begin
+      error_real[l] <= error_part(aligned[2 * l], probe_nonzero,
+                                  probe_negative ^ aligned_token.pattern[2 * l]);
+      error_imag[l] <= error_part(aligned[2 * l + 1], probe_nonzero,
+                                  probe_negative ^ aligned_token.pattern[2 * l + 1]);
+      negated_real[l] <= error_negated(aligned[2 * l], probe_nonzero,
+                                       probe_negative ^ aligned_token.pattern[2 * l]);
+      negated_imag[l] <= error_negated(aligned[2 * l + 1], probe_nonzero,
+                                       probe_negative ^ aligned_token.pattern[2 * l + 1]);
+    end
+    delay_first <= tone_value;
+    delay_second <= delay_first;
+  end
+
+  // v = p e (dr - j di), loaded into the multiplicand
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      vector_real[l] = signed_term(error_real[l], negated_real[l], probe_nonzero,
+                                   probe_negative ^ error_token.pattern[2 * l])
+                     + signed_term(error_imag[l], negated_imag[l], probe_nonzero,
+                                   probe_negative ^ error_token.pattern[2 * l + 1]);
+      vector_imag[l] = signed_term(error_imag[l], negated_imag[l], probe_nonzero,
+                                   probe_negative ^ error_token.pattern[2 * l])
+                     + signed_term(error_real[l], negated_real[l], probe_nonzero,
+                                   !(probe_negative ^ error_token.pattern[2 * l + 1]));
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      error_value[32 * l +: 32] = {error_real[l], error_imag[l]};
+    end
+  end
+
+  // beat out
+  // On a sync symbol the tone beat waits two cycles, so that its error
+  // beat follows it directly.
+  logic tone_now;
+  logic tone_late;
+  logic error_now;
+  logic beat_pending;
+
+  assign tone_now = !op_sync & scaled_token.live & !scaled_token.update;
+  assign tone_late = aligned_token.live;
+  assign error_now = error_token.live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | op_start) begin
+      beat_pending <= 1'b0;
+      beat_err <= 1'b0;
+      beat_last <= 1'b0;
+      beat_index <= 11'd0;
+      beat_exp <= 5'd0;
+    end else if (!hold) begin
+      beat_pending <= tone_now | tone_late | error_now;
+      if (tone_now) begin
+        beat_err <= 1'b0;
+        beat_last <= scaled_token.last;
+        beat_index <= scaled_token.index;
+        beat_exp <= op_exp;
+      end else if (tone_late) begin
+        beat_err <= 1'b0;
+        beat_last <= 1'b0;
+        beat_index <= aligned_token.index;
+        beat_exp <= op_exp;
+      end else if (error_now) begin
+        beat_err <= 1'b1;
+        beat_last <= error_token.last;
+        beat_index <= error_token.index;
+        beat_exp <= op_ref_exp;
+      end
+    end
+  end
+
+  always_ff @(posedge error_clock) begin
+    if (tone_now) begin
+      beat_data <= tone_value;
+    end else if (tone_late) begin
+      beat_data <= delay_second;
+    end else if (error_now) begin
+      beat_data <= error_value;
+    end
+  end
+
+  assign beat_valid = beat_pending & !hold;
+  assign beat_line = op_line;
+
+  // phase end
+  logic beats_done;
+  logic writes_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_active <= 1'b0;
+      op_done <= 1'b0;
+      beats_done <= 1'b0;
+      writes_done <= 1'b0;
+    end else begin
+      op_done <= 1'b0;
+      if (op_start) begin
+        op_active <= 1'b1;
+        beats_done <= 1'b0;
+        writes_done <= 1'b0;
+      end else if (op_active & beats_done & (writes_done | !op_sync)) begin
+        op_active <= 1'b0;
+        op_done <= 1'b1;
+      end else begin
+        if (beat_valid & beat_last) begin
+          beats_done <= 1'b1;
+        end
+        if (write_issue & write_last) begin
+          writes_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // checks
+  logic [1:0] slot_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | op_start) begin
+      slot_busy <= 2'b00;
+    end else if (!hold) begin
+      for (int i = 0; i < 2; i++) begin
+        if (pair_load & (update_slot == 1'(i))) begin
+          slot_busy[i] <= 1'b1;
+        end
+        if ((load_a & update_pair[slot_a].single & (slot_a == 1'(i)))
+            | (load_b & (slot_b == 1'(i)))) begin
+          slot_busy[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(land & !coef_valid));
+      assert (!(select_tone & select_update));
+      assert (!(pair_load & slot_busy[update_slot]));
+      assert (!(pair_load & pair_update & (update_slot == scaled_token.slot)));
+      assert (!(read_issue & flight_valid[flight_tail]));
+    end
+  end
+
+endmodule
