@@ -89,6 +89,13 @@ module rfe_feq (
     logic slot;
   } write_token_t;
 
+  // one-hot lane picks of a beat in the update pairs, by slot
+  typedef struct packed {
+    logic [1:0][3:0] a;
+    logic [1:0][7:0] b_first;
+    logic [1:0][7:0] b_second;
+  } lane_pick_t;
+
   function automatic logic [31:0] lane(input logic [255:0] word, input logic [2:0] index);
     return word[32 * index +: 32];
   endfunction
@@ -108,6 +115,45 @@ module rfe_feq (
                                               input logic [1:0] beat, input logic word0);
     return {lane(word_b, partner_lane(beat, word0, 1'b1)), lane(word_a, {beat, 1'b1}),
             lane(word_b, partner_lane(beat, word0, 1'b0)), lane(word_a, {beat, 1'b0})};
+  endfunction
+
+  function automatic lane_pick_t lane_picks(input logic slot, input logic [1:0] beat,
+                                            input logic word0);
+    lane_pick_t pick;
+    for (int i = 0; i < 2; i++) begin
+      for (int m = 0; m < 4; m++) begin
+        pick.a[i][m] = (slot == 1'(i)) & (beat == 2'(m));
+      end
+      for (int j = 0; j < 8; j++) begin
+        pick.b_first[i][j] = (slot == 1'(i)) & (3'(j) == partner_lane(beat, word0, 1'b0));
+        pick.b_second[i][j] = (slot == 1'(i)) & (3'(j) == partner_lane(beat, word0, 1'b1));
+      end
+    end
+    return pick;
+  endfunction
+
+  // beat lanes of the picked pair
+  function automatic logic [127:0] picked_lanes(input pair_t [1:0] pairs,
+                                                input lane_pick_t pick);
+    logic [31:0] even_a;
+    logic [31:0] odd_a;
+    logic [31:0] first_b;
+    logic [31:0] second_b;
+    even_a = '0;
+    odd_a = '0;
+    first_b = '0;
+    second_b = '0;
+    for (int i = 0; i < 2; i++) begin
+      for (int m = 0; m < 4; m++) begin
+        even_a = even_a | ({32{pick.a[i][m]}} & lane(pairs[i].word_a, 3'(2 * m)));
+        odd_a = odd_a | ({32{pick.a[i][m]}} & lane(pairs[i].word_a, 3'(2 * m + 1)));
+      end
+      for (int j = 0; j < 8; j++) begin
+        first_b = first_b | ({32{pick.b_first[i][j]}} & lane(pairs[i].word_b, 3'(j)));
+        second_b = second_b | ({32{pick.b_second[i][j]}} & lane(pairs[i].word_b, 3'(j)));
+      end
+    end
+    return {second_b, odd_a, first_b, even_a};
   endfunction
 
   function automatic logic [15:0] saturate(input logic [23:0] value);
@@ -355,6 +401,12 @@ module rfe_feq (
   logic   select_update;
   logic   update_slot;
 
+  // The update-pair reads take their lane picks from decoded copies of
+  // the token, so the slot, beat and word0 flops of the token do not fan
+  // out to every lane mux.
+  lane_pick_t old_pick;
+  lane_pick_t coef_pick;
+
   assign select_tone = sp_select_live | sp_select_pair_end;
   assign select_update = error_token.live | error_token.pair_end;
 
@@ -390,10 +442,13 @@ module rfe_feq (
       shift_token <= '0;
       aligned_token <= '0;
       error_token <= '0;
+      old_pick <= '0;
+      coef_pick <= '0;
     end else if (!hold) begin
       operand_token <= select_token;
       product_token <= operand_token;
       partial_token <= product_token;
+      old_pick <= lane_picks(product_token.slot, product_token.beat, product_token.word0);
       scaled_token <= partial_token;
       shift_token <= '0;
       if (op_sync & !scaled_token.update & (scaled_token.live | scaled_token.pair_end)) begin
@@ -402,6 +457,7 @@ module rfe_feq (
       end
       aligned_token <= shift_token;
       error_token <= aligned_token;
+      coef_pick <= lane_picks(aligned_token.slot, aligned_token.beat, aligned_token.word0);
     end
   end
 
@@ -431,9 +487,7 @@ module rfe_feq (
       coef_select <= beat_lanes(coef_pair.word_a, coef_pair.word_b, sp_select_beat,
                                 sp_select_word0);
     end else begin
-      coef_select <= beat_lanes(update_pair[error_token.slot].word_a,
-                                update_pair[error_token.slot].word_b,
-                                error_token.beat, error_token.word0);
+      coef_select <= picked_lanes(update_pair, coef_pick);
     end
   end
 
@@ -560,12 +614,11 @@ module rfe_feq (
 
   logic [127:0] old_lanes;
   logic [127:0] new_lanes;
-  pair_t        updated_pair;
+  logic         partner_swap;
 
   always_ff @(posedge coef_clock) begin
-    old_lanes <= beat_lanes(update_pair[partial_token.slot].word_a,
-                            update_pair[partial_token.slot].word_b,
-                            partial_token.beat, partial_token.word0);
+    old_lanes <= picked_lanes(update_pair, old_pick);
+    partner_swap <= !partial_token.word0;
   end
 
   always_comb begin
@@ -573,37 +626,63 @@ module rfe_feq (
       new_lanes[32 * l +: 32] = {update_part(old_lanes[32 * l + 16 +: 16], scaled_real[l]),
                                  update_part(old_lanes[32 * l +: 16], scaled_imag[l])};
     end
-    // Lanes are replaced with constant slices, because an indexed part-select
-    // write is read by Yosys as a shift that the netlist simulation loses.
-    updated_pair = update_pair[scaled_token.slot];
-    for (int j = 0; j < 8; j++) begin
-      if (3'(j) == {scaled_token.beat, 1'b0}) begin
-        updated_pair.word_a[32 * j +: 32] = new_lanes[31:0];
-      end
-      if (3'(j) == {scaled_token.beat, 1'b1}) begin
-        updated_pair.word_a[32 * j +: 32] = new_lanes[95:64];
-      end
-      if (3'(j) == partner_lane(scaled_token.beat, scaled_token.word0, 1'b0)) begin
-        updated_pair.word_b[32 * j +: 32] = new_lanes[63:32];
-      end
-      if (3'(j) == partner_lane(scaled_token.beat, scaled_token.word0, 1'b1)) begin
-        updated_pair.word_b[32 * j +: 32] = new_lanes[127:96];
+  end
+
+  // merge into the pair
+  // The new lanes are registered by the parity of their place in the word,
+  // and written into the pair a cycle after the update stage through
+  // registered lane enables. The write-back reads the pair two cycles after
+  // the update stage, so it still sees every merged lane.
+  logic [31:0]     merge_a [2];
+  logic [31:0]     merge_b [2];
+  logic [1:0][7:0] merge_enable_a;
+  logic [1:0][7:0] merge_enable_b;
+
+  always_ff @(posedge coef_clock) begin
+    merge_a[0] <= new_lanes[31:0];
+    merge_a[1] <= new_lanes[95:64];
+    merge_b[0] <= partner_swap ? new_lanes[127:96] : new_lanes[63:32];
+    merge_b[1] <= partner_swap ? new_lanes[63:32] : new_lanes[127:96];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | op_start) begin
+      merge_enable_a <= '0;
+      merge_enable_b <= '0;
+    end else if (!hold) begin
+      for (int i = 0; i < 2; i++) begin
+        for (int j = 0; j < 8; j++) begin
+          merge_enable_a[i][j] <= pair_update & (scaled_token.slot == 1'(i))
+                                & (2'(j / 2) == scaled_token.beat);
+          merge_enable_b[i][j] <= pair_update & (scaled_token.slot == 1'(i))
+                                & ((3'(j) == partner_lane(scaled_token.beat, scaled_token.word0,
+                                                          1'b0))
+                                 | (3'(j) == partner_lane(scaled_token.beat, scaled_token.word0,
+                                                          1'b1)));
+        end
       end
     end
   end
 
+  // Lanes are written as constant slices, because an indexed part-select
+  // write is read by Yosys as a shift that the netlist simulation loses.
   always_ff @(posedge coef_clock) begin
     for (int i = 0; i < 2; i++) begin
       if (pair_load & (update_slot == 1'(i))) begin
         update_pair[i] <= coef_pair;
       end
-      if (pair_update & (scaled_token.slot == 1'(i))) begin
-        update_pair[i] <= updated_pair;
+      for (int j = 0; j < 8; j++) begin
+        if (merge_enable_a[i][j]) begin
+          update_pair[i].word_a[32 * j +: 32] <= merge_a[j % 2];
+        end
+        if (merge_enable_b[i][j]) begin
+          update_pair[i].word_b[32 * j +: 32] <= merge_b[j % 2];
+        end
       end
     end
   end
 
-  // write-back, two and four cycles after the pair's last update
+  // write-back, two and four cycles after the update stage of the pair end
   write_token_t [WRITE_DEPTH-1:0] write_line;
   write_token_t                   write_trigger;
   logic                           slot_a;
@@ -613,6 +692,11 @@ module rfe_feq (
   logic                           write_pending;
   logic                           write_last;
   logic                           write_issue;
+  logic [3:0]                     next_pick_low;
+  logic [3:0]                     next_pick_high;
+  logic [3:0]                     write_pick_low;
+  logic [3:0]                     write_pick_high;
+  logic [255:0]                   write_word;
 
   assign write_trigger = '{
     valid: scaled_token.update & scaled_token.pair_end,
@@ -623,14 +707,38 @@ module rfe_feq (
   assign load_a = write_line[1].valid;
   assign load_b = write_line[3].valid & !update_pair[slot_b].single;
 
+  // write data picks, A0 A1 B0 B1 per half word
+  // The picks are decoded a cycle ahead from write_line[0] and [2], so the
+  // single flag is read a cycle early. A slot is reloaded sixteen cycles
+  // after its previous load at the soonest, one cycle after its
+  // write_line[3] stage, so the flag cannot change in between.
+  always_comb begin
+    logic next_a;
+    logic next_b;
+    logic single_a;
+    next_a = write_line[0].valid;
+    next_b = write_line[2].valid & !update_pair[write_line[2].slot].single;
+    single_a = update_pair[write_line[0].slot].single;
+    for (int i = 0; i < 2; i++) begin
+      next_pick_low[i] = next_a & (write_line[0].slot == 1'(i));
+      next_pick_low[2 + i] = !next_a & next_b & (write_line[2].slot == 1'(i));
+      next_pick_high[i] = next_pick_low[i] & !single_a;
+      next_pick_high[2 + i] = (next_pick_low[i] & single_a) | next_pick_low[2 + i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n | op_start) begin
       write_line <= '0;
+      write_pick_low <= 4'd0;
+      write_pick_high <= 4'd0;
       write_pending <= 1'b0;
       write_last <= 1'b0;
       fq_wr_addr <= 8'd0;
     end else if (!hold) begin
       write_line <= {write_line[WRITE_DEPTH-2:0], write_trigger};
+      write_pick_low <= next_pick_low;
+      write_pick_high <= next_pick_high;
       write_pending <= load_a | load_b;
       write_last <= load_a ? (update_pair[slot_a].single & update_pair[slot_a].last)
                            : update_pair[slot_b].last;
@@ -639,13 +747,21 @@ module rfe_feq (
   end
 
   // word 0 and word 2 are one word: lanes 0 to 3 come from the A side
+  always_comb begin
+    write_word = '0;
+    for (int i = 0; i < 2; i++) begin
+      write_word[127:0] = write_word[127:0]
+                        | ({128{write_pick_low[i]}} & update_pair[i].word_a[127:0])
+                        | ({128{write_pick_low[2 + i]}} & update_pair[i].word_b[127:0]);
+      write_word[255:128] = write_word[255:128]
+                          | ({128{write_pick_high[i]}} & update_pair[i].word_a[255:128])
+                          | ({128{write_pick_high[2 + i]}} & update_pair[i].word_b[255:128]);
+    end
+  end
+
   always_ff @(posedge coef_clock) begin
-    if (load_a) begin
-      fq_wr_data <= update_pair[slot_a].single ? {update_pair[slot_a].word_b[255:128],
-                                                  update_pair[slot_a].word_a[127:0]}
-                                               : update_pair[slot_a].word_a;
-    end else if (load_b) begin
-      fq_wr_data <= update_pair[slot_b].word_b;
+    if (write_pick_low != 4'd0) begin
+      fq_wr_data <= write_word;
     end
   end
 
@@ -922,7 +1038,11 @@ module rfe_feq (
       assert (!(land & !coef_valid));
       assert (!(select_tone & select_update));
       assert (!(pair_load & slot_busy[update_slot]));
-      assert (!(pair_load & pair_update & (update_slot == scaled_token.slot)));
+      assert (!(pair_load
+                & ((merge_enable_a[update_slot] | merge_enable_b[update_slot]) != 8'd0)));
+      assert ((write_pick_low != 4'd0) == (load_a | load_b));
+      assert (!(load_a & ((merge_enable_a[slot_a] | merge_enable_b[slot_a]) != 8'd0)));
+      assert (!(load_b & ((merge_enable_a[slot_b] | merge_enable_b[slot_b]) != 8'd0)));
       assert (!(read_issue & flight_valid[flight_tail]));
     end
   end

@@ -43,6 +43,12 @@ FAULTS = [
     ("alignment tie rounds up", "rfe_feq.sv",
      "return {first[15], first[15:1]} + {15'd0, first[0] & !first[16]};",
      "return {first[15], first[15:1]} + {15'd0, first[0]};"),
+    ("merged B lanes not swapped by word", "rfe_feq.sv",
+     "merge_b[0] <= partner_swap ? new_lanes[127:96] : new_lanes[63:32];",
+     "merge_b[0] <= new_lanes[63:32];"),
+    ("single word written from A only", "rfe_feq.sv",
+     "next_pick_high[i] = next_pick_low[i] & !single_a;",
+     "next_pick_high[i] = next_pick_low[i];"),
 ]
 
 EXTRA = {

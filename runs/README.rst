@@ -1,0 +1,40 @@
+Lecce-RFE runs
+==============
+
+Each row is one run of the flow, with the figures of the last stage it
+reached. Slack is at the slow corner in mode ``func`` with placement
+parasitics and ideal clocks unless the stage is later, and hold at the fast
+corner. Area is the standard-cell area from the placer's report. The record
+of each run that decided something is listed below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - Core (um)
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - p1
+     - first integration
+     - detailed placement
+     - 322.0 x 248.1
+     - 160,227
+     - -323.3
+     - -269.5
+     - -17.5
+     - 0.194 at the end of global placement
+     - not routed
+     - 20,086 (63.2% with macros)
+
+Records
+-------
+
+* ``p1_first_placement.rst``: first synthesis and placement of the whole
+  block, cell counts by unit, the first long paths.
