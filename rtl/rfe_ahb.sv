@@ -99,11 +99,24 @@ module rfe_ahb (
     endcase
   end
 
+  // The synchronized reset ends two cycles after the pin, and a master may
+  // start a transfer in that gap. It gets the ERROR response, because the
+  // slave takes no transfer while it is in reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      hreadyout  <= 1'b1;
-      hresp      <= 1'b0;
+      if (state == ERROR) begin
+        state     <= ERROR_END;
+        hreadyout <= 1'b1;
+        hresp     <= 1'b1;
+      end else if (hsel && hready && htrans[1]) begin
+        state     <= ERROR;
+        hreadyout <= 1'b0;
+        hresp     <= 1'b1;
+      end else begin
+        state     <= IDLE;
+        hreadyout <= 1'b1;
+        hresp     <= 1'b0;
+      end
       hrdata     <= '0;
       bus_req    <= 1'b0;
       ready_seen <= 1'b0;
