@@ -628,9 +628,10 @@ the first stage of a synchronizer. The scan ports stand in the RTL, with
 shift, ``test_mode`` holds every clock gate open and holds both synchronized
 resets inactive, and ``scan_en`` forces every SRAM chip enable low.
 
-Shift-mode budgets for the test ports are taken against a 5.0 ns clock:
-``scan_in`` and ``scan_en`` arrive 2.0 ns after the clock, ``scan_out`` is
-required 2.0 ns before it, and ``test_mode`` is static in each mode.
+Shift-mode budgets are taken against the 5.0 ns clock of that mode. Every
+input, ``scan_in`` and ``scan_en`` among them, arrives 2.0 ns after the
+clock, and every output, ``scan_out`` among them, is required 2.0 ns before
+it. ``test_mode`` is held by case analysis in each mode.
 
 Floorplan
 ---------

@@ -138,8 +138,9 @@ module rfe_regs (
   logic        read_only;
   logic        access_error;
   logic        write_allowed;
-  logic        write_strobe;
   logic        global_write;
+  logic        line_write;
+  logic        probe_write;
   logic [3:0]  line_select;
 
   logic [31:0] fill_value;
@@ -268,23 +269,28 @@ module rfe_regs (
     end
   end
 
-  assign access_error = !mapped || (access_write && read_only);
-  assign write_strobe = bus_state == BUS_RESULT && write_allowed;
-  assign global_write = write_strobe && global_hit;
-  assign line_select  = (write_strobe && line_hit) ? 4'b0001 << line_index : 4'b0000;
+  assign access_error  = !mapped || (access_write && read_only);
+  assign write_allowed = bus_state == BUS_DECODE && access_write && !access_error && !coef_hit;
+  assign line_select   = line_write ? 4'b0001 << line_index : 4'b0000;
 
   // handshake
   // A request that falls before its acknowledge was withdrawn by a fabric
   // reset. The access still runs to its end but is not acknowledged.
   assign withdrawn = (bus_state == BUS_DECODE || bus_state == BUS_RESULT || bus_state == BUS_COEF) && !req_sync;
 
+  // Writes are carried out in the result cycle from strobes decoded a cycle
+  // ahead, because a probe word strobe fans out to 32 bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bus_state     <= BUS_IDLE;
-      bus_ack       <= 1'b0;
-      write_allowed <= 1'b0;
+      bus_state    <= BUS_IDLE;
+      bus_ack      <= 1'b0;
+      global_write <= 1'b0;
+      line_write   <= 1'b0;
+      probe_write  <= 1'b0;
     end else begin
-      write_allowed <= bus_state == BUS_DECODE && access_write && !access_error && !coef_hit;
+      global_write <= write_allowed && global_hit;
+      line_write   <= write_allowed && line_hit;
+      probe_write  <= write_allowed && probe_hit;
       case (bus_state)
         BUS_IDLE: begin
           if (core_ready && req_sync)
@@ -484,7 +490,7 @@ module rfe_regs (
         probe_word[slot] <= '0;
       probe_code <= '0;
     end else begin
-      if (write_strobe && probe_hit)
+      if (probe_write)
         probe_word[probe_slot] <= access_wdata;
       probe_code <= probe_word[{probe_line, probe_index[6:4]}][{probe_index[3:0], 1'b0} +: 2];
     end

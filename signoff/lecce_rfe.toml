@@ -36,3 +36,29 @@ reason = "asynchronous reset pins, each into the two-stage synchronizer of its o
 
 [power]
 mode = "func"
+
+# clock and reset pins take the same driver as the data ports
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "fab_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "fab_rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+# shift mode: every port at 2.0 ns of the 5.0 ns clock, as the specification states
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5

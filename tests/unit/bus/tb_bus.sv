@@ -382,7 +382,6 @@ module tb_bus;
   // Signals change at the falling edge. A call starts in the cycle it is
   // made, so consecutive calls overlap an address phase with the last cycle
   // of the previous data phase.
-  int  transfer_cycles;
   time fab_rise_time = 0;
 
   always @(posedge fab_clk)
@@ -418,7 +417,6 @@ module tb_bus;
         break;
       end
     end
-    transfer_cycles = waits + 1;
     error = hresp;
     rdata = hrdata;
     if (error && error_waits != 1) begin
