@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/lecce_rfe.toml
 
-.PHONY: all ci model-test vectors bench mutants early lock
+.PHONY: all ci ci-function ci-flow model-test vectors bench mutants early lock
 
 all: ci
 
@@ -21,4 +21,15 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
--include flow/flow.mk
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RFE_RESULTS)/3_place.odb --out build/signoff/early
+
+# the landing test: function checks, then the flow through placement with its own checks
+ci: ci-function ci-flow
+
+ci-function: model-test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+ci-flow: place check-place early check-floorplan check-floorplan-bad
+
+include flow/flow.mk

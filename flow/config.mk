@@ -1,0 +1,67 @@
+export PLATFORM     = asap7
+export DESIGN_NAME  = lecce_rfe
+export RFE_ROOT    ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export RFE_FLOW     = $(RFE_ROOT)/flow
+export RFE_VERILOG ?= $(sort $(wildcard $(RFE_ROOT)/rtl/*.sv))
+
+# synthesis
+export VERILOG_FILES           = $(RFE_VERILOG)
+export VERILOG_INCLUDE_DIRS    = $(sort $(dir $(RFE_VERILOG)))
+export SYNTH_HDL_FRONTEND      = slang
+export SDC_FILE                = $(RFE_ROOT)/constraints/lecce_rfe_flow.sdc
+export RFE_CONSTRAINTS         = $(RFE_ROOT)/constraints
+export ABC_CLOCK_PERIOD_IN_PS  = 889
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT SLVT
+export ADDER_MAP_FILE         :=
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# the twiddle tables are read-only memories of 1024 words, mapped to logic
+export SYNTH_MEMORY_MAX_BITS   = 32768
+
+# sram macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# The macros have one typical view, which both corners use.
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
+# Outline: 6593 sites (356.022 um) by 1015 rows (274.05 um), 1.3:1, sized at 52%
+# for the 20,176 um2 of cells of the first synthesis and 30,306 um2 of macros,
+# with a margin of 40 sites and 8 rows for the pins. The floorplan scripts read
+# the core from the database.
+export CORE_AREA = 2.16 2.16 358.182 276.21
+export DIE_AREA  = 0 0 360.342 278.37
+
+# floorplan
+export MACRO_PLACEMENT_TCL = $(RFE_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(RFE_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(RFE_FLOW)/scan_swap.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(RFE_FLOW)/io_pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# routing layers, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export LAYER_PARASITICS_FILE  = $(RFE_FLOW)/setrc.tcl
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(RFE_FLOW)/connect_supplies.tcl
+export POST_RESIZE_TCL        = $(RFE_FLOW)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL  = $(RFE_FLOW)/connect_supplies.tcl

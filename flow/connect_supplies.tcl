@@ -1,0 +1,2 @@
+# buffers that placement and repair add come without supply connections
+global_connect

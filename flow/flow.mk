@@ -1,0 +1,70 @@
+# ORFS flow of lecce_rfe through global placement, included by the top Makefile.
+# Each stage keeps its database in $(RFE_RESULTS) and its log in $(RFE_LOGS).
+# ORFS rebuilds a stage whose inputs are newer, but not one whose hook script
+# changed: clean from that stage (make flow-clean-floorplan place).
+
+FLOW_HOME     ?= /opt/orfs/flow
+NUM_CORES     ?= 4
+RFE_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+RFE_FLOW_WORK ?= $(RFE_ROOT)/build/flow
+RFE_VERILOG   ?= $(sort $(wildcard $(RFE_ROOT)/rtl/*.sv))
+RFE_RESULTS    = $(RFE_FLOW_WORK)/results/asap7/lecce_rfe/base
+RFE_LOGS       = $(RFE_FLOW_WORK)/logs/asap7/lecce_rfe/base
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin, so the flops map to DFFHQN, which swap to SDFH later.
+RFE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+RFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(RFE_ROOT)/flow/config.mk WORK_HOME=$(RFE_FLOW_WORK) \
+  RFE_ROOT=$(RFE_ROOT) RFE_FLOW_WORK=$(RFE_FLOW_WORK) RFE_VERILOG="$(RFE_VERILOG)" \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(RFE_DONT_USE)"
+
+RFE_CHECK_FLOORPLAN = openroad -python -exit $(RFE_ROOT)/scripts/check_floorplan.py \
+  --floorplan $(RFE_RESULTS)/2_1_floorplan.odb --config $(RFE_ROOT)/flow/config.mk
+
+.PHONY: synth floorplan place flow-clean-synth flow-clean-floorplan flow-clean-place
+.PHONY: place-report ir-drop layout-image check-floorplan check-floorplan-bad
+
+synth floorplan place: $(RFE_RESULTS)/1_2_yosys.sdc
+	@mkdir -p $(RFE_FLOW_WORK)
+	set -o pipefail; $(RFE_ORFS) $@ 2>&1 | tee $(RFE_FLOW_WORK)/make_$@.log
+
+# The constraints that the flow SDC sources are no dependency of ORFS. Renewing
+# its copy restarts the flow at 1_synth, which reads it.
+$(RFE_RESULTS)/1_2_yosys.sdc: $(wildcard $(RFE_ROOT)/constraints/*)
+	if [ -f $@ ]; then cp $(RFE_ROOT)/constraints/lecce_rfe_flow.sdc $@; fi
+
+flow-clean-synth: flow-clean-floorplan
+	$(RFE_ORFS) clean_synth
+flow-clean-floorplan: flow-clean-place
+	$(RFE_ORFS) clean_floorplan
+flow-clean-place:
+	$(RFE_ORFS) clean_place
+
+# timing, cells by unit and Vt mix
+place-report: place
+	$(RFE_ORFS) run RUN_SCRIPT=$(RFE_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+# static drop at the bump array
+ir-drop: place
+	$(RFE_ORFS) run RUN_SCRIPT=$(RFE_ROOT)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=3_ir_drop
+
+layout-image: place
+	QT_QPA_PLATFORM=offscreen $(RFE_ORFS) run RUN_SCRIPT=$(RFE_ROOT)/flow/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=3_layout_image
+
+check-floorplan: place
+	$(RFE_CHECK_FLOORPLAN) --placed $(RFE_RESULTS)/3_place.odb
+
+# the check must fail on a copy with tone_valid on the west edge, and for that reason
+check-floorplan-bad: place
+	openroad -python -exit $(RFE_ROOT)/tests/cases/floorplan/pin_on_wrong_edge.py \
+	  $(RFE_RESULTS)/3_place.odb $(RFE_FLOW_WORK)/pin_on_wrong_edge.odb
+	$(RFE_CHECK_FLOORPLAN) --placed $(RFE_FLOW_WORK)/pin_on_wrong_edge.odb \
+	  > $(RFE_FLOW_WORK)/pin_on_wrong_edge.txt; test $$? -eq 1
+	grep "FAIL pin sides: tone_valid (tone link) on the west edge" $(RFE_FLOW_WORK)/pin_on_wrong_edge.txt
+
+# what the flow must never leave in a placed database
+check-place: place
+	RFE_CHECK_ODB=$(RFE_RESULTS)/3_place.odb $(RFE_ORFS) run RUN_SCRIPT=$(RFE_ROOT)/flow/check_place.tcl 2>&1 | tee $(RFE_FLOW_WORK)/check_place.log

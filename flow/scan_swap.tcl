@@ -1,0 +1,43 @@
+# Every flip-flop becomes its scan twin, with the scan enable on scan_en and
+# the scan input held at its own output until the chains are stitched after
+# global placement. DFFHQN and SDFH share CLK, D and QN, but swapMaster wants
+# equal pin counts, so each flop is rebuilt under its own name.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  utl::error FLW 940 "scan_en has no net"
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^DFFHQNx\d_ASAP7_75t_\w+$} [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+
+foreach inst $flops {
+  regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour
+  set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_${flavour}"]
+  if {$scan_master eq "NULL"} {
+    utl::error FLW 941 "no scan twin for [[$inst getMaster] getName]"
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set module [$inst getModule]
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block $scan_master $name]
+  if {$module ne "NULL" && $module ne [$block getTopModule]} {
+    $module addInst $scan
+  }
+  foreach pin {CLK D QN} {
+    [$scan findITerm $pin] connect [dict get $nets $pin]
+  }
+  [$scan findITerm SE] connect $scan_enable
+  [$scan findITerm SI] connect [dict get $nets QN]
+}
+
+utl::info FLW 943 "[llength $flops] flip-flops swapped to scan flip-flops"
