@@ -48,7 +48,8 @@
       "+test=fab_reset +seed=5",
       "+test=coef_access +seed=6",
       "+test=overrun +seed=7",
-      "+test=faults +seed=8"
+      "+test=faults +seed=8",
+      "+test=order +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -648,18 +648,18 @@ starting utilization counted as standard cells and macros over the core.
      - 13,548
    * - 6 x ``fakeram7_256x256`` (33.25 x 84.0 um)
      - 16,758
-   * - standard cells at synthesis (first estimate)
-     - 11,000
+   * - standard cells at synthesis, scan flip-flops included
+     - 21,300
    * - total
-     - 41,306
+     - 51,606
    * - core at 52%
-     - 79,435, about 322 x 248 um
+     - 99,240, here 356.0 x 274.1 um (97,567 um2)
 
 Macros stand flush with the north core edge in columns along the data flow,
 with their pin edges facing the logic that uses them: the four line buffers
 in two pairs, each pair facing a shared channel, then the two transform
 banks facing the FFT engine, then two columns of coefficient memories facing
-the equalizer channel between them. A south channel of about 80 um, free of
+the equalizer channel between them. A south channel of about 107 um, free of
 macros, holds ingest, load, the sequencer and the whole pass-through bus.
 Sample and pass-through input pins are on the west edge beside the south
 channel, pass-through output pins on the east edge beside the south
@@ -697,5 +697,44 @@ Size
 ----
 
 The plan estimated about 56,000 logic cells and about 66,000 placed cells,
-against about 50,000 in the statement of work. The counts of the first
-synthesis and placement, by unit, are recorded here and in the run records.
+against about 50,000 in the statement of work. The first synthesis with the
+flow's settings (run p2 of the run records) counted these cells by unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Plan
+   * - equalizer (``rfe_feq``)
+     - 51,677
+     - 13,000
+   * - FFT engine with three twiddle tables
+     - 47,761
+     - 25,000 with the split's tables
+   * - split with two twiddle tables
+     - 25,863
+     - 6,500
+   * - register file and bus interface
+     - 11,583
+     - 4,500
+   * - SRAM wrappers (capture and input registers)
+     - 13,676
+     - in the hold buffers
+   * - ingest, load and sequencer
+     - 8,739
+     - 6,000
+   * - pass-through and tone output
+     - 2,489
+     - 1,100
+   * - total
+     - 161,815
+     - 56,000
+
+The equalizer and the split hold most of the excess, because each of their
+products is built from Booth rows whose carry-save vectors are held in
+pipeline registers. The standard-cell area is about 19,900 um2 (20,100 um2
+with scan flip-flops), against the estimate of 11,000 um2, and the core is
+sized from it (see *Floorplan*). A smaller build of those multipliers is
+the open item on size, and the butterfly width stays at 4 points a cycle,
+because the drain figure leaves no room for a width of 2 on four lines.

@@ -572,13 +572,22 @@ module lecce_rfe_tb;
     ready_state = xorshift(ready_state);
     draw = ready_state;
 
-    // mode 3 drops tone_ready just before a given beat of a run
+    // mode 3 drops tone_ready just before a given beat of a run, mode 4 raises it one cycle in N
     if (ready_mode == 3 && (runs_done > ready_stop_run
                             || (run_active == ready_stop_run && run_position >= ready_stop_position)))
       ready_mode = 1;
     case (ready_mode)
       0, 3: tone_ready = 1'b1;
       1: tone_ready = 1'b0;
+      4: begin
+        if (ready_left > 0) begin
+          ready_left--;
+          tone_ready = 1'b0;
+        end else begin
+          ready_left = ready_stretch_max - 1;
+          tone_ready = 1'b1;
+        end
+      end
       default: begin
         if (ready_left > 0) begin
           ready_left--;
@@ -615,6 +624,8 @@ module lecce_rfe_tb;
   logic [31:0] bus_value [BUS_RING];
   logic [31:0] bus_mask [BUS_RING];
   logic bus_resp [BUS_RING];
+  logic bus_seq [BUS_RING];
+  int bus_busy [BUS_RING];
   logic [31:0] bus_rdata [BUS_RING];
   int bus_waits [BUS_RING];
   int bus_pushed;
@@ -630,12 +641,14 @@ module lecce_rfe_tb;
   logic poll_resp;
 
   function automatic string bus_text(input int slot);
-    return $sformatf("%0s 0x%04h size %0d", bus_flags[slot][0] ? "write" : "read",
-                     bus_addr[slot], bus_flags[slot][3:1]);
+    string text;
+    text = $sformatf("%0s 0x%04h size %0d", bus_flags[slot][0] ? "write" : "read", bus_addr[slot],
+                     bus_flags[slot][3:1]);
+    return bus_seq[slot] ? {"sequential ", text} : text;
   endfunction
 
   task automatic bus_push(input logic [15:0] flags, input logic [15:0] addr, input logic [31:0] data,
-                          input logic [31:0] value, input logic [31:0] mask);
+                          input logic [31:0] value, input logic [31:0] mask, input int burst = 0);
     int slot;
     if (bus_pushed - bus_done >= BUS_RING - 1)
       fail("bus queue overflow");
@@ -645,6 +658,8 @@ module lecce_rfe_tb;
     bus_data[slot] = data;
     bus_value[slot] = value;
     bus_mask[slot] = mask;
+    bus_seq[slot] = burst[0];
+    bus_busy[slot] = (burst >> 8) & 15;
     bus_pushed++;
   endtask
 
@@ -738,6 +753,9 @@ module lecce_rfe_tb;
       end else if (bus_check_on && (!ahb_hreadyout || ahb_hresp)) begin
         fail($sformatf("idle slave shows hreadyout %0d hresp %0d", ahb_hreadyout, ahb_hresp));
       end
+      // a BUSY cycle counts only once the slave has seen it with hready high
+      if (!address_valid && ahb_hsel && ahb_htrans == 2'b01 && ahb_hready && bus_presented < bus_pushed)
+        bus_busy[bus_presented % BUS_RING]--;
       if (address_valid && ahb_hready) begin
         address_valid = 1'b0;
         data_valid = 1'b1;
@@ -760,12 +778,16 @@ module lecce_rfe_tb;
     end else if (!address_valid && bus_presented < bus_pushed) begin
       slot = bus_presented % BUS_RING;
       ahb_hsel = 1'b1;
-      ahb_htrans = 2'b10;
       ahb_haddr = bus_addr[slot];
       ahb_hwrite = bus_flags[slot][0];
       ahb_hsize = bus_flags[slot][3:1];
-      address_valid = 1'b1;
-      bus_presented++;
+      if (bus_busy[slot] > 0) begin
+        ahb_htrans = 2'b01;
+      end else begin
+        ahb_htrans = bus_seq[slot] ? 2'b11 : 2'b10;
+        address_valid = 1'b1;
+        bus_presented++;
+      end
     end else if (!address_valid && data_valid) begin
       ahb_hsel = draw[13];
       ahb_htrans = 2'b00;
@@ -1008,7 +1030,7 @@ module lecce_rfe_tb;
       count = int'(command[23:0]);
       case (op)
         OP_BUS: begin
-          bus_push(flags, command[135:120], command[119:88], command[87:56], command[55:24]);
+          bus_push(flags, command[135:120], command[119:88], command[87:56], command[55:24], count);
           if (!flags[9])
             bus_wait();
         end

@@ -45,6 +45,7 @@ READY_HIGH = 0
 READY_LOW = 1
 READY_RANDOM = 2
 READY_STOP = 3
+READY_PULSE = 4
 
 # register map
 ID = 0x00
@@ -107,6 +108,7 @@ class Case:
         self.segment = 0
         self.cursor = (0, 0)
         self.line_cursor = None
+        self.held = None
         self.released = 0
         self.extra_cycles = 0
         self.notes = []
@@ -172,7 +174,22 @@ class Case:
             self.notes.append("slot %d line %d %s" % (slot, line_symbol.line, line_symbol.state))
             return
         check_lanes(line_symbol, self.model)
+        if self.held is not None:
+            self.held.append((line_symbol, slot))
+            return
         self.add_run(line_symbol.beats, slot)
+
+    def hold_runs(self):
+        self.held = []
+
+    def release_runs(self, lines):
+        held, self.held = self.held, None
+        if sorted(lines) != sorted(s.line for s, _ in held):
+            raise ValueError("service order %s does not match lines %s"
+                             % (lines, [s.line for s, _ in held]))
+        for line in lines:
+            line_symbol, slot = next(h for h in held if h[0].line == line)
+            self.add_run(line_symbol.beats, slot)
 
     def add_run(self, beats, slot, alternatives=None):
         run = len(self.runs)
@@ -196,10 +213,11 @@ class Case:
                            | (value & 0xFFFFFFFF) << 56 | (mask & 0xFFFFFFFF) << 24 | count)
 
     def bus(self, write, addr, data=0, size=2, resp=RESP_OKAY, check=CHECK_NONE, value=0,
-            mask=0xFFFFFFFF, nowait=False, reference=False, timed=False, limit=0):
+            mask=0xFFFFFFFF, nowait=False, reference=False, timed=False, limit=0, sequential=False,
+            busy=0):
         flags = int(write) | size << 1 | resp << 4 | check << 6 | int(nowait) << 9
         flags |= int(reference) << 10 | int(timed) << 11 | limit << 12
-        self.emit(OP_BUS, flags, addr, data, value, mask)
+        self.emit(OP_BUS, flags, addr, data, value, mask, count=int(sequential) | busy << 8)
 
     def write(self, addr, data, size=2, expect=None, **options):
         resp = self.model.write(addr, data, size)
@@ -219,6 +237,20 @@ class Case:
         else:
             self.bus(False, addr, value, size, RESP_OKAY, CHECK_EQUAL, **options)
         return value
+
+    # incrementing bursts, with BUSY cycles ahead of some SEQ beats
+    def burst_write(self, addr, values, busy=(0,)):
+        check_burst(addr, len(values))
+        for k, value in enumerate(values):
+            self.write(addr + 4 * k, value, nowait=True, sequential=k > 0,
+                       busy=busy[k % len(busy)] if k else 0)
+        self.emit(OP_BUS_WAIT)
+
+    def burst_read(self, addr, count, busy=(0,)):
+        check_burst(addr, count)
+        for k in range(count):
+            self.read(addr + 4 * k, nowait=True, sequential=k > 0, busy=busy[k % len(busy)] if k else 0)
+        self.emit(OP_BUS_WAIT)
 
     def poll(self, addr, value, mask, tries=200):
         self.emit(OP_POLL, addr=addr, data=value, mask=mask, count=tries)
@@ -291,6 +323,12 @@ class Case:
                  self.estimate_cycles()))
         for note in self.notes:
             print("%-13s %s" % ("", note))
+
+
+def check_burst(addr, count):
+    # a burst stays inside one 1 KB page and within the bench's queue
+    if count > 32 or (addr & 0x3FF) + 4 * count > 0x400:
+        raise ValueError("burst of %d at 0x%04x" % (count, addr))
 
 
 def write_hex(path, digits, words):
@@ -374,6 +412,23 @@ def few_coefficients(case, lines=range(4)):
         for j, tone in enumerate(tones[:2 + n % 3]):
             i, q = values[(n + j) % 4]
             case.write(coef_addr(n, tone), coef_word(i, q))
+
+
+def lane_tones_of(line):
+    # one tone pair in every lane, lane = tone div 256
+    return [256 * lane + 37 + 23 * line + 5 * lane for lane in range(8)]
+
+
+def signed_pairs(line, tone):
+    # both signs of I and Q in every lane across the lines
+    magnitudes = (0x0A55, 0x15AA, 0x1FFF, 0x0801)
+    first = (-1) ** (line + tone // 256), (-1) ** (line // 2 + tone // 512)
+    pairs = []
+    for k in range(2):
+        i = first[0] * (-1) ** k * magnitudes[(line + k) % 4]
+        q = first[1] * (-1) ** k * magnitudes[(line + k + 2) % 4]
+        pairs.append(coef_word(i, q))
+    return pairs
 
 
 def gap_for(ce_len, rate):
@@ -463,14 +518,19 @@ def case_sync():
             line_cfg(1, 1, mu=5, sync_pos=1, ref_exp=19, probe_len=3),
             line_cfg(1, 1, mu=15, sync_pos=1, ref_exp=31, probe_len=0)]
     standard_config(c, cfgs, sync_starts=(0, 3, 2, 127), probes=probes)
+    c.write(FILL_VALUE, coef_word(-0x1A00, -0x0700))
+    c.fill((1, 3))
     c.write(FILL_VALUE, coef_word(0x1C00, -0x0200))
-    c.fill()
+    c.fill((0, 2))
     few_coefficients(c)
+    for n in range(4):
+        for tone in lane_tones_of(n):
+            c.burst_write(coef_addr(n, tone), signed_pairs(n, tone), busy=(0, 2, 1))
 
     gap = gap_for(ce, 20)
     plans = [("qam", 2047), ("qam", 700), ("qam", 1800), ("multitone", 2047)]
-    # slot 0 has no superframe strobe, so symbol 1 is no sync symbol yet
-    c.add_slot(streams_for(plans, ce, 30))
+    # slot 0 has no superframe strobe, so symbol 1 is no sync symbol yet, and line 1 starts a TDD frame
+    c.add_slot(streams_for(plans, ce, 30), tdd=0x2)
     # lines 0 and 1 sync at symbol 0, lines 2 and 3 at symbol 1
     c.add_slot(streams_for(plans, ce, 31), sf=0xF, gap=gap)
     c.add_slot(streams_for(plans, ce, 32), gap=gap)
@@ -483,13 +543,22 @@ def case_sync():
         c.read(line_reg(n, LINE_STATUS))
     c.write(line_reg(0, LINE_CFG), line_cfg(1, 1, mu=0, sync_pos=0, ref_exp=3, probe_len=2))
     c.write(line_reg(1, LINE_CFG), line_cfg(1, 0, mu=2, sync_pos=0, ref_exp=12, probe_len=5))
+
+    # the last write-back of line 2 is held by tone_ready pulses after its last beat
     c.send(3)
     c.wait_sent(3)
+    c.wait_beats(c.run_of(2, 2), 1000)
+    c.ready(READY_PULSE, longest=4)
+    c.wait_runs(c.run_of(2, 2) + 1)
+    c.ready(READY_HIGH)
     c.wait_runs()
     for n in range(4):
         c.read(line_reg(n, COUNTERS))
         for tone in (7, 130, 1024, 2047):
             c.read(coef_addr(n, tone))
+        c.burst_read(coef_addr(n, 128), 2)
+    for tone in range(128, 2048, 256):
+        c.read(coef_addr(2, tone))
 
     # line 1 turns its errors on for the next superframe, line 0 starts at element 1
     c.write(line_reg(1, LINE_CFG), line_cfg(1, 1, mu=2, sync_pos=0, ref_exp=12, probe_len=5))
@@ -497,6 +566,10 @@ def case_sync():
     c.write(line_reg(1, SYNC_START), 3)
     c.send(4)
     c.wait_sent(4)
+    c.wait_beats(c.run_of(3, 0), 1000)
+    c.ready(READY_PULSE, longest=3)
+    c.wait_runs(c.run_of(3, 0) + 1)
+    c.ready(READY_HIGH)
     c.wait_runs()
     c.wait_core(100)
     c.read(SYMBOLS)
@@ -504,6 +577,10 @@ def case_sync():
         c.read(line_reg(n, LINE_STATUS))
         for tone in (0, 7, 511, 1024, 1601, 2000):
             c.read(coef_addr(n, tone))
+        for tone in lane_tones_of(n):
+            c.burst_read(coef_addr(n, tone), 2, busy=(1,))
+    for tone in range(128, 2048, 256):
+        c.read(coef_addr(0, tone))
 
     # line 3 reloads SYNC_START at its second superframe strobe without a new write
     for n in range(4):
@@ -687,6 +764,8 @@ def case_coef_access():
     c.feed_sample(1, length - 1, 0)
     nearby_old = c.model.read(coef_addr(1, nearby))[1]
     partner_old = c.model.read(coef_addr(1, partner))[1]
+    far = tone_of_pair(100, 4)
+    far_old = c.model.read(coef_addr(1, far))[1]
     fork = copy.deepcopy(c.model)
     fork.write(coef_addr(1, target), value_target)
     fork_runs = fork.sample(1, c.slots[1]["streams"][1][length - 1])
@@ -708,6 +787,16 @@ def case_coef_access():
     c.feed_sample(1, length - 1, 3)
     c.cursor = (2, 0)
     c.emit(OP_WAIT_SENT, count=2)
+
+    # a word far from those in flight is served in held cycles at once, wherever the
+    # hold leaves the queue of words in flight
+    for position in range(120, 152, 4):
+        c.wait_beats(c.run_of(1, 1), position)
+        c.ready(READY_LOW)
+        c.wait_core(100)
+        c.read(ID, reference=True)
+        c.bus(False, coef_addr(1, far), far_old, check=CHECK_EQUAL, timed=True, limit=3)
+        c.ready(READY_HIGH)
 
     c.wait_beats(c.run_of(1, 1), 200)
     c.ready(READY_LOW)
@@ -778,6 +867,27 @@ def case_overrun():
         c.write(line_reg(n, LINE_STATUS), 1)
         c.read(line_reg(n, LINE_STATUS))
         c.read(line_reg(n, OVERRUN_COUNT))
+
+    # lines 2 and 3 take both banks and line 2 is held, so lines 0 and 1 wait. Line 1 is
+    # overwritten about 800 cycles into the load of line 0, which must still be sent. The
+    # superframe strobe must not load SYNC_START again, as it was written only once.
+    split_slot(c, streams_for(plans, 320, 73), late=(0, 1), held=150, gap=100, sf=0xF)
+    c.add_slot(streams_for(plans, 320, 74), gap=3300)
+    c.model.drop_next(1)
+    c.send(6)
+    c.wait_sent(4)
+    c.wait_beats(c.run_of(3, 2), 50)
+    c.ready(READY_LOW)
+    c.wait_sample(5, 320 + 2046 - 650)
+    c.ready(READY_HIGH)
+    c.wait_sent(6)
+    c.wait_runs()
+    c.wait_core(100)
+    for n in range(4):
+        c.read(line_reg(n, LINE_STATUS))
+        c.read(line_reg(n, OVERRUN_COUNT))
+        c.read(line_reg(n, COUNTERS))
+    c.read(SYMBOLS)
     c.end()
     return c
 
@@ -833,6 +943,13 @@ def case_faults():
         c.write(probe_addr(n, 7 - n), 0xFFFFFFFF)
         c.read(probe_addr(n, 7 - n))
         c.write(probe_addr(n, 7 - n), 0)
+
+    # incrementing bursts of probe words and line registers
+    c.burst_write(probe_addr(1, 0), [0x9E3779B9 * (k + 1) & 0xFFFFFFFF for k in range(8)], busy=(0, 1, 3))
+    c.burst_read(probe_addr(1, 0), 8, busy=(2, 0))
+    c.burst_read(line_reg(2, LINE_CFG), 7)
+    c.burst_write(probe_addr(1, 0), [0] * 8, busy=(1,))
+    c.burst_read(probe_addr(0, 6), 4)
 
     # back-to-back transfers, errors among them
     c.write(probe_addr(0, 1), 0x13579BDF, nowait=True)
@@ -905,8 +1022,64 @@ def case_faults():
     return c
 
 
+def split_slot(c, streams, late, held, gap, sf=0):
+    # the late lines keep back their last samples for a second slot without frm_sym
+    early = [s[:len(s) - held] if n in late else s for n, s in enumerate(streams)]
+    tail = [s[len(s) - held:] if n in late else [] for n, s in enumerate(streams)]
+    c.add_slot(early, sf=sf, gap=gap)
+    c.add_slot(tail, sym=0, gap=0)
+
+
+def case_order():
+    c = Case("order", 9)
+    cfgs = [line_cfg(1, 0), line_cfg(1, 0), line_cfg(1, 0),
+            line_cfg(1, 1, mu=3, sync_pos=1, ref_exp=10, probe_len=1)]
+    standard_config(c, cfgs, probes=[[0] * 8, [0] * 8, [0] * 8, probe_words([1])])
+    c.fill()
+    few_coefficients(c)
+
+    plans = [("qam", 2047), ("multitone", 1800), ("qam", 1200), ("sloped", 2047)]
+    gap = gap_for(320, 20)
+    c.add_slot(streams_for(plans, 320, 90), sf=0xF)
+    c.send(1)
+    c.wait_sent(1)
+    c.wait_runs()
+
+    # line 2 ends 300 cycles ahead, so lines 0, 1 and 3 are pending together when its load ends
+    c.hold_runs()
+    split_slot(c, streams_for(plans, 320, 91), late=(0, 1, 3), held=150, gap=gap)
+    c.send(3)
+    c.wait_sent(3)
+    c.release_runs([2, 3, 0, 1])
+    c.wait_runs()
+    c.read(STATUS, expect=("OKAY", 0))
+
+    # line 0 is disabled and skipped between line 3 and line 1
+    c.write(line_reg(0, LINE_CFG), line_cfg(0, 0))
+    c.hold_runs()
+    split_slot(c, streams_for(plans, 320, 92), late=(1, 3), held=150, gap=gap)
+    c.send(5)
+    c.wait_sent(5)
+    c.release_runs([2, 3, 1])
+    c.wait_runs()
+
+    # line 1 follows itself, and line 0 ends more than a load time after the others
+    c.write(line_reg(0, LINE_CFG), line_cfg(1, 0))
+    split_slot(c, streams_for(plans, 320, 93), late=(0,), held=1300, gap=gap)
+    c.send(7)
+    c.wait_sent(7)
+    c.wait_runs()
+    c.wait_core(100)
+    c.read(SYMBOLS)
+    for n in range(4):
+        c.read(line_reg(n, COUNTERS))
+        c.read(line_reg(n, LINE_STATUS))
+    c.end()
+    return c
+
+
 CASES = [case_workload, case_backpressure, case_sync, case_core_reset, case_fab_reset,
-         case_coef_access, case_overrun, case_faults]
+         case_coef_access, case_overrun, case_faults, case_order]
 
 
 def main():
