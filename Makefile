@@ -28,7 +28,7 @@ early: place
 ci: ci-function ci-flow
 
 ci-function: model-test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 12 --out build/signoff/ci
 
 ci-flow: place check-place early check-floorplan check-floorplan-bad
 

@@ -62,7 +62,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/lecce_rfe_func.sdc"
+      "constraints/lecce_rfe_flow.sdc"
     ]
   },
   "goal": {

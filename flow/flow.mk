@@ -4,7 +4,7 @@
 # changed: clean from that stage (make flow-clean-floorplan place).
 
 FLOW_HOME     ?= /opt/orfs/flow
-NUM_CORES     ?= 4
+NUM_CORES     ?= 6
 RFE_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 RFE_FLOW_WORK ?= $(RFE_ROOT)/build/flow
 RFE_VERILOG   ?= $(sort $(wildcard $(RFE_ROOT)/rtl/*.sv))
@@ -67,4 +67,4 @@ check-floorplan-bad: place
 
 # what the flow must never leave in a placed database
 check-place: place
-	RFE_CHECK_ODB=$(RFE_RESULTS)/3_place.odb $(RFE_ORFS) run RUN_SCRIPT=$(RFE_ROOT)/flow/check_place.tcl 2>&1 | tee $(RFE_FLOW_WORK)/check_place.log
+	set -o pipefail; RFE_CHECK_ODB=$(RFE_RESULTS)/3_place.odb $(RFE_ORFS) run RUN_SCRIPT=$(RFE_ROOT)/flow/check_place.tcl 2>&1 | tee $(RFE_FLOW_WORK)/check_place.log

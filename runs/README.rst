@@ -32,9 +32,35 @@ of each run that decided something is listed below the table.
      - 0.194 at the end of global placement
      - not routed
      - 20,086 (63.2% with macros)
+   * - p2
+     - b1255df
+     - detailed placement
+     - 356.0 x 274.1
+     - 155,862
+     - -18.4
+     - -0.033
+     - -17.3
+     - not read
+     - not routed
+     - 19,973 (51.8% with macros)
+   * - p3
+     - 3ed8b1f
+     - detailed placement
+     - 356.0 x 274.1
+     - 156,518
+     - +38.2
+     - 0
+     - -13.0
+     - not read
+     - not routed
+     - 21,469 (53.3% with macros)
 
 Records
 -------
 
 * ``p1_first_placement.rst``: first synthesis and placement of the whole
   block, cell counts by unit, the first long paths.
+* ``p2_larger_outline.rst``: the equalizer fix on the 52% outline, the first
+  static IR analysis, the supply connection of repair buffers.
+* ``p3_scan_flops.rst``: the committed flow with scan flip-flops; setup met
+  after placement, and the checks of the placed database.

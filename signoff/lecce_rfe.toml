@@ -36,6 +36,9 @@ reason = "asynchronous reset pins, each into the two-stage synchronizer of its o
 
 [power]
 mode = "func"
+# one feed point a rail every 40 um on the M9 straps, standing for the bump array
+sources.VDD = [["M9", 17.160, 20.000], ["M9", 17.160, 60.000], ["M9", 17.160, 100.000], ["M9", 17.160, 140.000], ["M9", 17.160, 180.000], ["M9", 17.160, 220.000], ["M9", 17.160, 260.000], ["M9", 57.160, 20.000], ["M9", 57.160, 60.000], ["M9", 57.160, 100.000], ["M9", 57.160, 140.000], ["M9", 57.160, 180.000], ["M9", 57.160, 220.000], ["M9", 57.160, 260.000], ["M9", 97.160, 20.000], ["M9", 97.160, 60.000], ["M9", 97.160, 100.000], ["M9", 97.160, 140.000], ["M9", 97.160, 180.000], ["M9", 97.160, 220.000], ["M9", 97.160, 260.000], ["M9", 137.160, 20.000], ["M9", 137.160, 60.000], ["M9", 137.160, 100.000], ["M9", 137.160, 140.000], ["M9", 137.160, 180.000], ["M9", 137.160, 220.000], ["M9", 137.160, 260.000], ["M9", 177.160, 20.000], ["M9", 177.160, 60.000], ["M9", 177.160, 100.000], ["M9", 177.160, 140.000], ["M9", 177.160, 180.000], ["M9", 177.160, 220.000], ["M9", 177.160, 260.000], ["M9", 217.160, 20.000], ["M9", 217.160, 60.000], ["M9", 217.160, 100.000], ["M9", 217.160, 140.000], ["M9", 217.160, 180.000], ["M9", 217.160, 220.000], ["M9", 217.160, 260.000], ["M9", 257.160, 20.000], ["M9", 257.160, 60.000], ["M9", 257.160, 100.000], ["M9", 257.160, 140.000], ["M9", 257.160, 180.000], ["M9", 257.160, 220.000], ["M9", 257.160, 260.000], ["M9", 297.160, 20.000], ["M9", 297.160, 60.000], ["M9", 297.160, 100.000], ["M9", 297.160, 140.000], ["M9", 297.160, 180.000], ["M9", 297.160, 220.000], ["M9", 297.160, 260.000], ["M9", 337.160, 20.000], ["M9", 337.160, 60.000], ["M9", 337.160, 100.000], ["M9", 337.160, 140.000], ["M9", 337.160, 180.000], ["M9", 337.160, 220.000], ["M9", 337.160, 260.000]]
+sources.VSS = [["M9", 27.160, 40.000], ["M9", 27.160, 80.000], ["M9", 27.160, 120.000], ["M9", 27.160, 160.000], ["M9", 27.160, 200.000], ["M9", 27.160, 240.000], ["M9", 67.160, 40.000], ["M9", 67.160, 80.000], ["M9", 67.160, 120.000], ["M9", 67.160, 160.000], ["M9", 67.160, 200.000], ["M9", 67.160, 240.000], ["M9", 107.160, 40.000], ["M9", 107.160, 80.000], ["M9", 107.160, 120.000], ["M9", 107.160, 160.000], ["M9", 107.160, 200.000], ["M9", 107.160, 240.000], ["M9", 147.160, 40.000], ["M9", 147.160, 80.000], ["M9", 147.160, 120.000], ["M9", 147.160, 160.000], ["M9", 147.160, 200.000], ["M9", 147.160, 240.000], ["M9", 187.160, 40.000], ["M9", 187.160, 80.000], ["M9", 187.160, 120.000], ["M9", 187.160, 160.000], ["M9", 187.160, 200.000], ["M9", 187.160, 240.000], ["M9", 227.160, 40.000], ["M9", 227.160, 80.000], ["M9", 227.160, 120.000], ["M9", 227.160, 160.000], ["M9", 227.160, 200.000], ["M9", 227.160, 240.000], ["M9", 267.160, 40.000], ["M9", 267.160, 80.000], ["M9", 267.160, 120.000], ["M9", 267.160, 160.000], ["M9", 267.160, 200.000], ["M9", 267.160, 240.000], ["M9", 307.160, 40.000], ["M9", 307.160, 80.000], ["M9", 307.160, 120.000], ["M9", 307.160, 160.000], ["M9", 307.160, 200.000], ["M9", 307.160, 240.000], ["M9", 347.160, 40.000], ["M9", 347.160, 80.000], ["M9", 347.160, 120.000], ["M9", 347.160, 160.000], ["M9", 347.160, 200.000], ["M9", 347.160, 240.000]]
 
 # clock and reset pins take the same driver as the data ports
 [[timing.port]]
