@@ -63,7 +63,7 @@ Checks on the placed database
   lock, placement (taps), exceptions, constrained and sdc passing in both
   modes and corners.
 * ``make ir-drop`` (typical corner, 20% toggle rate, stated macro powers,
-  one feed point a rail every 40 um): VDD 4.12%, against 3%. The worst spots
+  one feed point a rail every 40 um): VDD 4.11% and VSS 4.71%, against 3%. The worst spots
   are the unbuffered clock gates, as in run p2. The figure is rerun after
   the clock tree.
 

@@ -36,7 +36,7 @@ named. Run records are in `runs/`.
 | SLVT share of cells | at most 32% | 10.2% | p3 | met |
 | pins by edge (west, east, north) | as the specification | all 856 signal pins on their edges | `make check-floorplan` | met |
 | signal layers M1 to M7, M8 and M9 power only | as stated | settings and grid as stated; not routed | `make check-floorplan` | open until routed |
-| static IR drop per rail | at most 3% | 4.12% VDD at the unbuffered clock gates (p2: under 0.6% more than 30 um from them) | p3, `make ir-drop` | open until the clock tree |
+| static IR drop per rail | at most 3% | 4.11% VDD, 4.71% VSS, worst at the unbuffered clock gates (p2: under 0.6% more than 30 um from them) | p3, `make ir-drop` | open until the clock tree |
 | core-domain skew | at most 80 ps | not measured, no clock tree yet | | open |
 | size | about 50,000 cells (limit file: 100,000 planned) | 161,815 at synthesis | p2 | open, see `signoff/pending` |
 | scan | full scan, 15 + 1 chains | flip-flops swapped to scan flip-flops; chains not stitched | p3 | open |
