@@ -7,7 +7,7 @@ AHB-Lite register interface on its own clock, and a 256-bit downstream bus
 that passes through in two fixed stages. It is hardened flat on ASAP7 at
 1.125 GHz with ten SRAM macros, as the level and top module `lecce_rfe`.
 
-![placed layout](doc/images/placed.png)
+![placement density of run p3 with the ten macros](doc/images/placed.png)
 
 ## Status
 
@@ -40,6 +40,7 @@ named. Run records are in `runs/`.
 | core-domain skew | at most 80 ps | not measured, no clock tree yet | | open |
 | size | about 50,000 cells (limit file: 100,000 planned) | 161,815 at synthesis | p2 | open, see `signoff/pending` |
 | scan | full scan, 15 + 1 chains | flip-flops swapped to scan flip-flops; chains not stitched | p3 | open |
+| clock gates | integrated clock gates | five ICG cells on the hold-gated output pipeline; synthesis does not yet infer gates for other register enables | p3 | open |
 
 ## Documents
 
