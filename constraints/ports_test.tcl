@@ -27,3 +27,11 @@ if {$rfe_mode eq "flow"} {
 }
 set_input_delay {*}$rfe_core -max $scan_core_budget $test_controls
 set_input_delay {*}$rfe_core -min 0 $test_controls
+
+# In the flow both controls are free. Each changes only between shift and
+# capture, within a shift cycle of 5000 ps, so its spread to every scan flop,
+# clock gate and reset mux is bounded at 3000 ps (the shift cycle less the
+# 2000 ps shift budget) instead of a core cycle.
+if {$rfe_mode eq "flow"} {
+  set_max_delay 3000 -from $test_controls
+}

@@ -17,6 +17,7 @@ export ADDER_MAP_FILE         :=
 export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_SCRIPT            = $(RFE_FLOW)/synth.tcl
 
 # the twiddle tables are read-only memories of 1024 words, mapped to logic
 export SYNTH_MEMORY_MAX_BITS   = 32768
@@ -65,3 +66,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(RFE_FLOW)/connect_supplies.tcl
 export POST_RESIZE_TCL        = $(RFE_FLOW)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(RFE_FLOW)/connect_supplies.tcl
+
+# clock tree
+# The tree is built in BUFx12 on M4 to M7 from the north edge. Timing repair
+# waits for the SRAM pins to join the tree and for the port budgets to follow
+# it, in the post-tree hook.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(RFE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(RFE_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RFE_FLOW_SDC           = $(RFE_CONSTRAINTS)/lecce_rfe_flow.sdc
+
+# routing and finishing
+export SKIP_REPORT_METRICS = 1

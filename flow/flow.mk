@@ -1,4 +1,4 @@
-# ORFS flow of lecce_rfe through global placement, included by the top Makefile.
+# ORFS flow of lecce_rfe to GDS, included by the top Makefile.
 # Each stage keeps its database in $(RFE_RESULTS) and its log in $(RFE_LOGS).
 # ORFS rebuilds a stage whose inputs are newer, but not one whose hook script
 # changed: clean from that stage (make flow-clean-floorplan place).
@@ -23,10 +23,10 @@ RFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RFE_CHECK_FLOORPLAN = openroad -python -exit $(RFE_ROOT)/scripts/check_floorplan.py \
   --floorplan $(RFE_RESULTS)/2_1_floorplan.odb --config $(RFE_ROOT)/flow/config.mk
 
-.PHONY: synth floorplan place flow-clean-synth flow-clean-floorplan flow-clean-place
+.PHONY: synth floorplan place cts grt route finish flow-clean-synth flow-clean-floorplan flow-clean-place
 .PHONY: place-report ir-drop layout-image check-floorplan check-floorplan-bad
 
-synth floorplan place: $(RFE_RESULTS)/1_2_yosys.sdc
+synth floorplan place cts grt route finish: $(RFE_RESULTS)/1_2_yosys.sdc
 	@mkdir -p $(RFE_FLOW_WORK)
 	set -o pipefail; $(RFE_ORFS) $@ 2>&1 | tee $(RFE_FLOW_WORK)/make_$@.log
 

@@ -41,3 +41,41 @@ foreach inst $flops {
 }
 
 utl::info FLW 943 "[llength $flops] flip-flops swapped to scan flip-flops"
+
+# Synthesis ties the test enable of the clock gates that it infers low. Test
+# mode must open them for shift, so they join test_mode, and a tie cell left
+# without a load is removed.
+set test_mode [$block findNet test_mode]
+if {$test_mode eq "NULL"} {
+  utl::error FLW 944 "test_mode has no net"
+}
+
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 945 "clock gate [$inst getName] has no test enable"
+  }
+  set tie NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match "TIELO*" [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq "NULL"} {
+    continue
+  }
+  $enable disconnect
+  $enable connect $test_mode
+  incr gates
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
+utl::info FLW 946 "$gates inferred clock gates opened by test_mode"

@@ -2,10 +2,14 @@ include = "signoff/lecce_rfe.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's work folder; another run is judged with -D run=build/NAME
+[vars]
+run = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/lecce_rfe/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/lecce_rfe/base/6_final.odb"
-gds = "build/flow/results/asap7/lecce_rfe/base/6_final.gds"
+synth = "$run/results/asap7/lecce_rfe/base/1_2_yosys.v"
+odb = "$run/results/asap7/lecce_rfe/base/6_final.odb"
+gds = "$run/results/asap7/lecce_rfe/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_2048x39"
@@ -33,6 +37,21 @@ scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bus_req", "u_regs.bus_ack", "u_regs.core_ready"]
+reason = "request, acknowledge and core-ready levels of the bus handshake, each into a two-stage rfe_sync of the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bus_addr", "u_ahb.bus_wdata", "u_ahb.bus_write"]
+reason = "request fields, held from before the request rises until the acknowledge falls, taken by the core on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_rdata", "u_regs.bus_error"]
+reason = "read data and response, held from before the acknowledge rises until the request falls, taken by the slave on its synchronized acknowledge"
 
 [power]
 mode = "func"
