@@ -33,3 +33,4 @@ ci-function: model-test
 ci-flow: place check-place early check-floorplan check-floorplan-bad
 
 include flow/flow.mk
+include flow/checks.mk

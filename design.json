@@ -49,7 +49,10 @@
       "+test=coef_access +seed=6",
       "+test=overrun +seed=7",
       "+test=faults +seed=8",
-      "+test=order +seed=9"
+      "+test=order +seed=9",
+      "+test=ready_wait +seed=12",
+      "+test=hold_access +seed=13",
+      "+test=fab_reset_window +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

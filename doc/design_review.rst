@@ -183,3 +183,63 @@ form.
        and software keeps such tones at probe element 0 or a large
        ``MU``.
      - model test of the equalizer (records the growth)
+   * - L3
+     - serious
+     - A canceller that raises ``tone_ready`` only after it has seen
+       ``tone_valid`` meets an output phase that starts with the pipeline
+       empty. The hold, set from ``tone_ready`` low alone, stops the
+       pipeline before its first beat, so no beat is offered and the link
+       deadlocks.
+     - The link sets the hold only while a beat is offered and not taken.
+       The two-entry skid buffer covers the cycle of lag, and a formal
+       check proves that it never overflows and that the link never holds
+       a pipeline that offers no beat.
+     - bench run ``ready_wait``, formal check of the tone output, control
+       unit testbench
+   * - L4
+     - serious
+     - A bus read of another word of the line, in the held cycles right
+       after an equalizer read, reloads the capture register of the macro.
+       If the held stage took the equalizer's word from that register, the
+       word would be lost.
+     - None needed. The equalizer copies its word in the cycle in which it
+       lands, two cycles after its read, and the earliest bus read replaces
+       the capture register only two cycles later.
+     - bench run ``hold_access``, output unit testbench (copy compared
+       with the word read)
+   * - L5
+     - serious
+     - A bus access to a word in flight waits for its write-back, which
+       never comes while ``tone_ready`` stays low, so the transfer is
+       blocked as in R11. A fill that meets such a word blocks every later
+       coefficient access, and an access to a line being filled waits for
+       the whole fill.
+     - An access to a word whose write-back is pending in a pipeline
+       stopped by the link ends with ERROR and no effect. An access to a
+       line being filled ends with ERROR, and a fill that waits gives way to
+       bus accesses. Every transfer ends within 32 fabric cycles.
+     - bench runs ``hold_access`` and ``coef_access``, the transfer limit
+       in every run, bus and output unit testbenches
+   * - L6
+     - minor
+     - A fabric reset at the fabric edge after the request rises, while
+       the core takes a write, would change its address, data or direction
+       if the held fields were cleared. At the specified clocks the core has
+       its own copy within 2.7 ns, before the reset acts, so only a slower
+       core clock shows the fault.
+     - None needed. The held fields have no reset and load only while the
+       request is low, and the core works from its own copy. Core-ready
+       falls long before a fabric reset of minimum length ends.
+     - bench run ``fab_reset_window``, bus unit testbench at three clock
+       ratios
+   * - L7
+     - minor
+     - The slave's reset branch chose its next state from the present
+       state, to finish an ERROR response begun before or during reset. A
+       state register that powers up unknown then stays unknown through
+       reset in a four-state simulation, and ``ahb_hreadyout`` and
+       ``ahb_hresp`` are unknown at the first transfer. Silicon settles
+       within two cycles, but no simulation shows that it does.
+     - The reset branch steps on a copy of (state is ERROR) that a cycle
+       without a transfer clears, so reset leaves the state known.
+     - four-state reset simulation of the synthesized netlist

@@ -219,7 +219,10 @@ Tone link
 A beat is transferred in a cycle in which ``tone_valid`` and
 ``tone_ready`` are both high. While ``tone_valid`` is high and
 ``tone_ready`` low, every output of the link holds its value. ``tone_ready``
-may change in any cycle. ``tone_valid`` is low while the core is in reset
+may change in any cycle, and the canceller may keep it low until it sees
+``tone_valid`` high. The block offers the first beat of a run whatever
+``tone_ready`` is, and stops its output pipeline only while a beat is
+offered and not taken. ``tone_valid`` is low while the core is in reset
 and in the cycle after the reset ends.
 
 Beat order
@@ -286,15 +289,21 @@ The slave decodes 16 address bits and accepts only 32-bit transfers
 (``ahb_hsize`` = 2) at word-aligned addresses. A transfer starts in a cycle
 with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high. Every transfer
 crosses to the core, so its data phase lasts several fabric cycles with
-``ahb_hreadyout`` low. A transfer ends with an OKAY response, or with the
-two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low,
-then ``ahb_hresp`` high with ``ahb_hreadyout`` high) in these cases:
+``ahb_hreadyout`` low. Every transfer ends within 32 ``fab_clk`` cycles of
+its address phase, whatever ``tone_ready`` does. A transfer ends with an
+OKAY response, or with the two-cycle ERROR response (``ahb_hresp`` high
+with ``ahb_hreadyout`` low, then ``ahb_hresp`` high with ``ahb_hreadyout``
+high) in these cases:
 
 * the size is not 32 bits or the address is not word-aligned,
 * the address is not mapped,
 * the core-ready level is low when the transfer starts, or falls while it
   waits for the core,
-* a write to a read-only register.
+* a write to a read-only register,
+* a coefficient access to a line whose fill is pending or running (its bit
+  in ``STATUS`` is set),
+* a coefficient access to a word whose update is pending in an output
+  pipeline stopped by the tone link (see *Order of requests*).
 
 A transfer with an ERROR response has no effect, except for one already
 taken by the core before a core reset fell (see *Resets* in the
@@ -433,7 +442,9 @@ Coefficients
 The word at 0x8000 + 0x2000 n + 4k holds the coefficient of tone k of line
 n in Q3.13, I in bits 31 to 16 and Q in bits 15 to 0. The contents are
 undefined after power-up and after a core reset. A write is a
-read-modify-write of the memory word that holds the tone.
+read-modify-write of the memory word that holds the tone. Software waits
+for the fill bit of a line in ``STATUS`` to clear before it accesses the
+line's coefficients.
 
 Order of requests
 -----------------
@@ -448,16 +459,25 @@ follows.
      - Outcome
    * - bus write of a coefficient while the equalizer has the same word in
        flight on a sync symbol
-     - the bus write waits for the write-back, then overwrites the updated
-       coefficient; the equalizer used the old coefficient
+     - while the output pipeline runs, the bus write waits for the
+       write-back, then overwrites the updated coefficient, and the
+       equalizer used the old coefficient. If the tone link stops the
+       pipeline (a beat offered and not taken) while the write waits, it
+       ends with ERROR and has no effect.
    * - bus write of a coefficient whose word the equalizer has not read
        yet in this line-symbol
      - the equalizer reads the new value, and on a sync symbol updates it
    * - bus read of a coefficient in flight
-     - waits for the write-back and returns the updated value
+     - while the output pipeline runs, waits for the write-back and returns
+       the updated value. If the tone link stops the pipeline while the
+       read waits, it ends with ERROR.
    * - bus access to a coefficient of a line in its output phase, with
        ``tone_ready`` low for a long time
-     - completes in held cycles within a few core cycles
+     - completes in held cycles within a few core cycles, except for a
+       word in flight (above)
+   * - bus access to a coefficient of a line whose fill is pending or
+       running
+     - ERROR, with no effect
    * - bus access to a coefficient of a line in its output phase, with
        ``tone_ready`` high
      - stops the line's output pipeline for the few cycles of the access
@@ -475,5 +495,9 @@ follows.
    * - access in the first cycle after a core reset ends
      - ERROR, because core-ready is still low; accesses succeed once the
        fabric side has seen core-ready high, a few cycles later
+   * - fabric reset during a write
+     - the core completes a write that it has taken and drops one that it
+       has not seen, so the addressed register or coefficient holds its old
+       or its new value, and nothing else changes
    * - access in the first cycle after a fabric reset ends
      - ERROR until the fabric side sees core-ready high, then normal

@@ -295,12 +295,16 @@ bank's exponent register, which the output phase of that bank reads.
 Global hold
 ~~~~~~~~~~~
 
-The hold is one register, set in a cycle when ``tone_ready`` was low in the
-previous cycle, when no output phase is active, or when the register file
-asks for a coefficient access window. It stops the output pipeline, from the
-read issue to the entry of the tone skid buffer, by the clock gates of that
-pipeline. Copies of this register, one per placement region, count as the
-same register. The transform does not stop for the hold.
+The hold is one register, set in a cycle after a cycle in which a beat was
+offered and not taken (``tone_valid`` high and ``tone_ready`` low), when no
+output phase is active, or when the register file asks for a coefficient
+access window. ``tone_ready`` low without a beat offered does not set it,
+because the canceller may wait for ``tone_valid`` before it raises
+``tone_ready``, and the pipeline must then run until it offers a beat. The
+hold stops the output pipeline, from the read issue to the entry of the tone
+skid buffer, by the clock gates of that pipeline. Copies of this register,
+one per placement region, count as the same register. The transform does
+not stop for the hold.
 
 Load
 ----
@@ -471,9 +475,12 @@ Coefficient write-back
 
 The updated words A and B of a pair are written back once all four beats of
 the pair have been updated. Between the equalizer's read of a word and its
-write-back the word is in flight. A bus access to a word in flight waits
-for the write-back, so the access that reads the word first always
-completes first.
+write-back the word is in flight. While the output pipeline runs, a word is
+written back within 40 unheld cycles of its read, and a bus access to a
+word in flight waits for the write-back, so the access that reads the word
+first completes first. When the tone link stops the pipeline while such an
+access waits, the write-back may not come for as long as ``tone_ready``
+stays low, so the access ends with ERROR and has no effect.
 
 Output pipeline and tone link
 -----------------------------
@@ -494,11 +501,20 @@ cycle without hold. A second read of the same macro can only be issued in a
 cycle without hold, which is the same cycle in which the next stage takes
 the first word, so no word is lost.
 
-The hold lags ``tone_ready`` by one cycle. In the cycle in which
-``tone_ready`` falls, the pipeline can still deliver one beat, so the tone
+A bus read in held cycles also reloads the capture register of a
+coefficient memory. With an equalizer read in cycle t, the register file
+issues its read at t + 2 at the earliest, because it issues only after a
+cycle with hold, and the capture register holds the bus word from t + 4.
+The equalizer therefore copies its word at t + 2, when it lands, and takes
+it from the copy while the pipeline is held.
+
+The hold lags a stalled beat by one cycle. In the cycle in which a beat is
+offered and not taken, the pipeline can still deliver one beat, so the tone
 output has a skid buffer of two entries: the output register and one spare.
-A beat is transferred when ``tone_valid`` and ``tone_ready`` are both high,
-and no beat is lost or repeated.
+The spare fills only in such a cycle, and the hold stays high while it is
+full, so no beat meets a full buffer. A beat is transferred when
+``tone_valid`` and ``tone_ready`` are both high, and no beat is lost or
+repeated.
 
 Bus access to coefficients
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,10 +524,15 @@ A coefficient access from the bus is a read (and for a write, a merge of its
 the line is not in its output phase the memory is free and the access runs
 at once. During the line's output phase the register file asks for the
 hold, and accesses the memory while the hold is high, so the equalizer is
-stopped for the few cycles of the access. Cycles held by ``tone_ready`` are
+stopped for the few cycles of the access. Cycles held by the tone link are
 used the same way, so a long backpressure never delays a bus access. A word
-in flight waits for its write-back, and the hold is not asked for while it
-waits.
+in flight waits for its write-back while the pipeline runs, and the hold is
+not asked for while it waits (see *Coefficient write-back*).
+
+A coefficient access to a line whose fill is pending or running ends with
+ERROR, because the fill of a line takes 768 cycles or more. A fill word in
+flight waits for its write-back however long the tone link holds the
+pipeline, and the fill gives way to bus accesses of other lines meanwhile.
 
 Clocks, resets and modes
 ------------------------
@@ -596,8 +617,17 @@ core-ready falls ends with ERROR, so no transfer is carried out later.
 A fabric reset alone clears the bus interface. An access that the core has
 already started is completed by the core (a write takes effect), its
 acknowledge goes unseen, and core-ready is low until that access has ended
-and the core has seen the request low. The fabric side answers ERROR until it
-sees core-ready high again.
+and the core has seen the request low. A request that falls before the core
+has seen it is dropped. The fabric side answers ERROR until it sees
+core-ready high again. The address, write data and direction behind the
+request have no reset. The fabric side loads them only while its request is
+low and it has seen core-ready high, and the core works from its own copy,
+taken within three core cycles of the request rising, so a fabric reset
+never changes an access that the core carries out. When the core is
+carrying out the access, core-ready falls within four core cycles of the
+request falling, well inside the minimum fabric reset of four fabric
+cycles, so the fabric side does not take a stale core-ready after its
+reset.
 
 The pass-through stages have no reset and pass data whenever ``core_clk``
 runs, so a reset of this block never breaks the downstream bus.

@@ -296,8 +296,8 @@ Sequencer (``rfe_seq``)
        ``op_done``
      - out and in
      - output phase control
-   * - ``tone_ready``, ``coef_hold_req``, ``hold``
-     - in, in, out
+   * - ``tone_valid``, ``tone_ready``, ``coef_hold_req``, ``hold``
+     - in, in, in, out
      - the global hold register
    * - ``frame_count0`` to ``frame_count3``, ``symbol_count0`` to
        ``symbol_count3``, ``sync_count0`` to ``sync_count3``,
@@ -306,8 +306,9 @@ Sequencer (``rfe_seq``)
      - out
      - status for the register file
 
-``tone_ready`` is registered once into the hold; it reaches no other
-register.
+``tone_ready`` is registered once into the hold, and only while a beat is
+offered (``tone_valid`` high), so that a canceller may wait for valid before
+it raises ready. It reaches no other register.
 
 Register file (``rfe_regs``)
 ----------------------------

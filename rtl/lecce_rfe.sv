@@ -775,6 +775,7 @@ module lecce_rfe (
     .op_bank_release (op_bank_release),
     .op_active       (op_active),
     .op_done         (op_done),
+    .tone_valid      (tone_valid),
     .tone_ready      (tone_ready),
     .coef_hold_req   (coef_hold_req),
     .hold            (hold),

@@ -41,6 +41,7 @@ module rfe_ahb (
   logic   ready_seen;
   logic   start;
   logic   start_good;
+  logic   offered;
 
   // crossings from the core
   rfe_sync u_ack_sync (
@@ -59,6 +60,7 @@ module rfe_ahb (
   assign start = hsel && hready && (htrans == TRANS_NONSEQ || htrans == TRANS_SEQ)
                && (state == IDLE || state == ERROR_END);
   assign start_good = hsize == 3'b010 && haddr[1:0] == 2'b00 && ready_seen;
+  assign offered = hsel && hready && htrans[1];
 
   // transfer control
   always_comb begin
@@ -101,14 +103,19 @@ module rfe_ahb (
 
   // The synchronized reset ends two cycles after the pin, and a master may
   // start a transfer in that gap. It gets the ERROR response, because the
-  // slave takes no transfer while it is in reset.
+  // slave takes no transfer while it is in reset. The reset branch steps on a
+  // copy of (state == ERROR) that an idle bus clears, so that state is known
+  // after reset even where it powers up unknown.
+  logic   in_error;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (state == ERROR) begin
+      in_error <= offered && !in_error;
+      if (in_error) begin
         state     <= ERROR_END;
         hreadyout <= 1'b1;
         hresp     <= 1'b1;
-      end else if (hsel && hready && htrans[1]) begin
+      end else if (offered) begin
         state     <= ERROR;
         hreadyout <= 1'b0;
         hresp     <= 1'b1;
@@ -121,6 +128,7 @@ module rfe_ahb (
       bus_req    <= 1'b0;
       ready_seen <= 1'b0;
     end else begin
+      in_error   <= state_next == ERROR;
       state      <= state_next;
       hreadyout  <= state_next == IDLE || state_next == ERROR_END;
       hresp      <= state_next == ERROR || state_next == ERROR_END;

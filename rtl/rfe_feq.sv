@@ -57,11 +57,8 @@ module rfe_feq (
   output logic         beat_last
 );
 
-  localparam int WIDTH = 34;
   localparam int FLIGHT_DEPTH = 8;
   localparam int WRITE_DEPTH = 4;
-
-  typedef logic [WIDTH-1:0] row_t;
 
   typedef struct packed {
     logic        live;
@@ -170,91 +167,19 @@ module rfe_feq (
     return {{2{value[15]}}, value};
   endfunction
 
-  // radix-4 booth rows of x * y, or of -(x * y), plus the correction row.
-  // Each row keeps 19 bits with its sign bit inverted, and the correction
-  // row carries the constant that stands for all the sign extensions.
-  localparam row_t SIGN_CONSTANT = row_t'(0) - (row_t'(21845) << 18);
-
-  function automatic logic [8:0][WIDTH-1:0] booth_rows(input logic [17:0] x,
-                                                        input logic [15:0] y,
-                                                        input logic negate);
-    logic [8:0][WIDTH-1:0] rows;
-    logic [18:0] single;
-    logic [18:0] double;
-    logic [18:0] part;
-    logic [16:0] digits;
-    logic one;
-    logic two;
-    logic minus;
-    single = {x[17], x};
-    double = {x, 1'b0};
-    digits = {y, 1'b0};
-    rows = '0;
-    rows[8] = SIGN_CONSTANT;
-    for (int i = 0; i < 8; i++) begin
-      one = digits[2 * i + 1] ^ digits[2 * i];
-      two = (digits[2 * i + 2] & !digits[2 * i + 1] & !digits[2 * i])
-          | (!digits[2 * i + 2] & digits[2 * i + 1] & digits[2 * i]);
-      minus = digits[2 * i + 2] & !(digits[2 * i + 1] & digits[2 * i]);
-      minus = negate ? ((one | two) & !minus) : minus;
-      part = (({19{one}} & single) | ({19{two}} & double)) ^ {19{minus}};
-      rows[i] = row_t'({!part[18], part[17:0]}) << (2 * i);
-      rows[8][2 * i] = minus;
-    end
-    return rows;
-  endfunction
-
-  function automatic logic [1:0][WIDTH-1:0] carry_save(input row_t a, input row_t b,
-                                                       input row_t c);
-    logic [1:0][WIDTH-1:0] result;
-    result[0] = a ^ b ^ c;
-    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
-    return result;
-  endfunction
-
-  // eighteen rows to four in four adder levels
-  function automatic logic [3:0][WIDTH-1:0] compress(input logic [17:0][WIDTH-1:0] rows);
-    logic [11:0][WIDTH-1:0] level1;
-    logic [7:0][WIDTH-1:0] level2;
-    logic [5:0][WIDTH-1:0] level3;
-    logic [3:0][WIDTH-1:0] result;
-    for (int i = 0; i < 6; i++) begin
-      level1[2 * i +: 2] = carry_save(rows[3 * i], rows[3 * i + 1], rows[3 * i + 2]);
-    end
-    for (int i = 0; i < 4; i++) begin
-      level2[2 * i +: 2] = carry_save(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
-    end
-    level3[1:0] = carry_save(level2[0], level2[1], level2[2]);
-    level3[3:2] = carry_save(level2[3], level2[4], level2[5]);
-    level3[5:4] = level2[7:6];
-    result[1:0] = carry_save(level3[0], level3[1], level3[2]);
-    result[3:2] = carry_save(level3[3], level3[4], level3[5]);
-    return result;
-  endfunction
-
-  // x * y - x' * y' or x * y' + x' * y, with 2^12 added for the rounding
-  // of Z (two halves at bit 11 of the two correction rows)
-  function automatic logic [3:0][WIDTH-1:0] product_rows(input logic [17:0] x_first,
-                                                         input logic [15:0] y_first,
-                                                         input logic [17:0] x_second,
-                                                         input logic [15:0] y_second,
-                                                         input logic negate,
-                                                         input logic round);
-    logic [8:0][WIDTH-1:0] first;
-    logic [8:0][WIDTH-1:0] second;
-    first = booth_rows(x_first, y_first, 1'b0);
-    second = booth_rows(x_second, y_second, negate);
-    first[8][11] = round;
-    second[8][11] = round;
-    return compress({second, first});
-  endfunction
-
-  function automatic row_t add4(input logic [3:0][WIDTH-1:0] rows);
-    logic [1:0][WIDTH-1:0] first;
-    logic [1:0][WIDTH-1:0] second;
-    first = carry_save(rows[0], rows[1], rows[2]);
-    second = carry_save(first[0], first[1], rows[3]);
-    return second[0] + second[1];
+  // x * y - x' * y' or x * y' + x' * y in two carry-save rows, with 2^12
+  // added for the rounding of Z (two halves at bit 11 of the correction rows)
+  function automatic logic [1:0][rfe_booth::WIDTH-1:0] product_rows(
+      input logic [15:0] y_first, input rfe_booth::digits_t x_first,
+      input logic [15:0] y_second, input rfe_booth::digits_t x_second,
+      input logic negate, input logic round);
+    logic [9:0][rfe_booth::WIDTH-1:0] first;
+    logic [9:0][rfe_booth::WIDTH-1:0] second;
+    first = rfe_booth::booth_rows(y_first, x_first, 1'b0);
+    second = rfe_booth::booth_rows(y_second, x_second, negate);
+    first[9][11] = round;
+    second[9][11] = round;
+    return rfe_booth::reduce({second, first});
   endfunction
 
   // tone numbers of the lanes of a beat
@@ -491,27 +416,24 @@ module rfe_feq (
     end
   end
 
-  // multiplicand, the split's tone or the update term v
-  logic [17:0] operand_real [4];
-  logic [17:0] operand_imag [4];
-  logic [17:0] vector_real [4];
-  logic [17:0] vector_imag [4];
+  // multiplicand, the split's tone or the update term v, as booth digits
+  rfe_booth::digits_t operand_real [4];
+  rfe_booth::digits_t operand_imag [4];
+  logic [17:0]        vector_real [4];
+  logic [17:0]        vector_imag [4];
 
   always_ff @(posedge coef_clock) begin
     for (int l = 0; l < 4; l++) begin
-      if (select_tone) begin
-        operand_real[l] <= extend(sp_tone[32 * l + 16 +: 16]);
-        operand_imag[l] <= extend(sp_tone[32 * l +: 16]);
-      end else begin
-        operand_real[l] <= vector_real[l];
-        operand_imag[l] <= vector_imag[l];
-      end
+      operand_real[l] <= rfe_booth::recode(select_tone ? extend(sp_tone[32 * l + 16 +: 16])
+                                                       : vector_real[l]);
+      operand_imag[l] <= rfe_booth::recode(select_tone ? extend(sp_tone[32 * l +: 16])
+                                                       : vector_imag[l]);
     end
   end
 
-  // products
-  logic [3:0][WIDTH-1:0] product_real [4];
-  logic [3:0][WIDTH-1:0] product_imag [4];
+  // products, in two carry-save rows each
+  logic [1:0][rfe_booth::WIDTH-1:0] product_real [4];
+  logic [1:0][rfe_booth::WIDTH-1:0] product_imag [4];
 
   for (genvar l = 0; l < 4; l++) begin : g_product
     logic [15:0] w_real;
@@ -521,47 +443,27 @@ module rfe_feq (
     assign w_imag = coef_select[32 * l +: 16];
 
     always_ff @(posedge multiply_clock) begin
-      product_real[l] <= product_rows(operand_real[l], w_real, operand_imag[l], w_imag, 1'b1,
+      product_real[l] <= product_rows(w_real, operand_real[l], w_imag, operand_imag[l], 1'b1,
                                       !operand_token.update);
-      product_imag[l] <= product_rows(operand_real[l], w_imag, operand_imag[l], w_real, 1'b0,
+      product_imag[l] <= product_rows(w_imag, operand_real[l], w_real, operand_imag[l], 1'b0,
                                       !operand_token.update);
     end
   end
 
-  // sums over two cycles: the low 17 bits with their carry, then the rest
-  typedef struct packed {
-    logic [16:0] upper_a;
-    logic [16:0] upper_b;
-    logic        carry;
-    logic [3:0]  low;
-    logic        sticky;
-  } partial_t;
-
-  function automatic partial_t partial_sum(input logic [3:0][WIDTH-1:0] rows);
-    logic [1:0][WIDTH-1:0] first;
-    logic [1:0][WIDTH-1:0] second;
-    logic [17:0] low;
-    first = carry_save(rows[0], rows[1], rows[2]);
-    second = carry_save(first[0], first[1], rows[3]);
-    low = {1'b0, second[0][16:0]} + {1'b0, second[1][16:0]};
-    return '{second[0][WIDTH-1:17], second[1][WIDTH-1:17], low[17], low[16:13],
-             low[12:0] != 13'd0};
-  endfunction
-
   // v from bit 13 up, and a flag for the bits below
-  function automatic logic [21:0] finish_sum(input partial_t partial);
-    logic [16:0] upper;
-    upper = partial.upper_a + partial.upper_b + {16'd0, partial.carry};
-    return {upper, partial.low, partial.sticky};
+  function automatic logic [21:0] product_sum(input logic [1:0][rfe_booth::WIDTH-1:0] rows);
+    logic [rfe_booth::WIDTH-1:0] total;
+    total = rows[0] + rows[1];
+    return {total[33:13], total[12:0] != 13'd0};
   endfunction
 
-  partial_t sum_real [4];
-  partial_t sum_imag [4];
+  logic [21:0] sum_real [4];
+  logic [21:0] sum_imag [4];
 
   always_ff @(posedge multiply_clock) begin
     for (int l = 0; l < 4; l++) begin
-      sum_real[l] <= partial_sum(product_real[l]);
-      sum_imag[l] <= partial_sum(product_imag[l]);
+      sum_real[l] <= product_sum(product_real[l]);
+      sum_imag[l] <= product_sum(product_imag[l]);
     end
   end
 
@@ -589,8 +491,8 @@ module rfe_feq (
 
   always_ff @(posedge multiply_clock) begin
     for (int l = 0; l < 4; l++) begin
-      scaled_real[l] <= scale(finish_sum(sum_real[l]), partial_token.update, op_mu);
-      scaled_imag[l] <= scale(finish_sum(sum_imag[l]), partial_token.update, op_mu);
+      scaled_real[l] <= scale(sum_real[l], partial_token.update, op_mu);
+      scaled_imag[l] <= scale(sum_imag[l], partial_token.update, op_mu);
     end
   end
 

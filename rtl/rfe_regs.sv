@@ -111,7 +111,8 @@ module rfe_regs (
     COEF_READ,
     COEF_WAIT,
     COEF_DATA,
-    COEF_FILL
+    COEF_FILL,
+    COEF_REFUSE
   } coef_state_t;
 
   logic        req_sync;
@@ -167,6 +168,10 @@ module rfe_regs (
   logic        in_phase;
   logic        coef_go;
   logic        coef_done;
+  logic        coef_refused;
+  logic        coef_end;
+  logic        fill_blocked;
+  logic        hold_asked;
   logic        bus_pick;
   logic [10:0] tone;
   logic [1:0]  coef_line;
@@ -297,7 +302,7 @@ module rfe_regs (
             bus_state <= BUS_DECODE;
         end
         BUS_DECODE: begin
-          if (coef_hit)
+          if (coef_hit && !fill_blocked)
             bus_state <= BUS_COEF;
           else
             bus_state <= BUS_RESULT;
@@ -311,10 +316,10 @@ module rfe_regs (
           end
         end
         BUS_COEF: begin
-          if (coef_done && req_sync) begin
+          if (coef_end && req_sync) begin
             bus_ack   <= 1'b1;
             bus_state <= BUS_ACK;
-          end else if (coef_done) begin
+          end else if (coef_end) begin
             bus_state <= BUS_IDLE;
           end
         end
@@ -365,7 +370,7 @@ module rfe_regs (
       register_read <= read_data;
       probe_read    <= probe_word[probe_slot];
       probe_result  <= probe_hit;
-      read_error    <= access_error;
+      read_error    <= access_error || (coef_hit && fill_blocked);
     end
     if (bus_state == BUS_RESULT) begin
       bus_rdata <= probe_result ? probe_read : register_read;
@@ -375,6 +380,8 @@ module rfe_regs (
       bus_rdata <= coef_rdata;
       bus_error <= 1'b0;
     end
+    if (coef_refused)
+      bus_error <= 1'b1;
   end
 
   // event inputs
@@ -514,14 +521,19 @@ module rfe_regs (
   assign fill_busy  = fill_pending | (fill_active ? 4'b0001 << fill_line : 4'b0000);
 
   // coefficient access
-  assign tone       = access_addr[12:2];
-  assign coef_line  = access_addr[14:13];
-  assign bus_pick   = bus_state == BUS_COEF && !fill_busy[coef_line];
-  assign in_phase   = op_active && op_line == engine_line;
-  assign coef_go    = !in_phase || (hold && !query_busy);
-  assign coef_done  = coef_state == COEF_DATA;
-  assign coef_rdata = coef_rdata_line[engine_line];
-  assign query_addr = fq_bus_addr;
+  // A line being filled takes no bus access. It ends with ERROR rather than
+  // wait for the whole fill, which would exceed the bus transfer limit.
+  assign tone         = access_addr[12:2];
+  assign coef_line    = access_addr[14:13];
+  assign fill_blocked = fill_busy[coef_line];
+  assign bus_pick     = bus_state == BUS_COEF;
+  assign in_phase     = op_active && op_line == engine_line;
+  assign coef_go      = !in_phase || (hold && !query_busy);
+  assign coef_done    = coef_state == COEF_DATA;
+  assign coef_refused = coef_state == COEF_REFUSE;
+  assign coef_end     = coef_done || coef_refused;
+  assign coef_rdata   = coef_rdata_line[engine_line];
+  assign query_addr   = fq_bus_addr;
 
   // The hold is asked for on every access, not only in the line's output
   // phase, so that an output phase starting part-way through a
@@ -545,7 +557,9 @@ module rfe_regs (
       fill_active   <= 1'b0;
       fill_line     <= '0;
       fill_word     <= '0;
+      hold_asked    <= 1'b0;
     end else begin
+      hold_asked   <= coef_hold_req;
       fill_pending <= (fill_pending & ~fill_taken) | fill_request;
       if (fill_taken != 4'b0000) begin
         fill_active <= 1'b1;
@@ -594,11 +608,23 @@ module rfe_regs (
           end
         end
 
+        // The write-back comes within 40 cycles while the pipeline runs, but
+        // not while the link holds it, so a bus access is refused at the
+        // first such cycle. A fill word waits and gives way to a bus access.
+        // In the first cycle here the hold is still the register file's own.
         COEF_BUSY: begin
           if (!(in_phase && query_busy)) begin
             coef_hold_req <= 1'b1;
             coef_state    <= COEF_ASK;
+          end else if (engine_fill && bus_pick) begin
+            coef_state <= COEF_IDLE;
+          end else if (!engine_fill && hold && !hold_asked) begin
+            coef_state <= COEF_REFUSE;
           end
+        end
+
+        COEF_REFUSE: begin
+          coef_state <= COEF_IDLE;
         end
 
         COEF_READ: begin
@@ -637,6 +663,23 @@ module rfe_regs (
         end
       endcase
     end
+  end
+
+  // checks
+  // The equalizer writes a word back within 40 unheld cycles of its read, so
+  // a bus access that waits for it goes on or is refused within that time.
+  logic [5:0] wait_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || coef_state != COEF_BUSY || engine_fill)
+      wait_cycles <= '0;
+    else if (wait_cycles != 6'h3f)
+      wait_cycles <= wait_cycles + 6'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (wait_cycles <= 6'd40);
   end
 
 endmodule

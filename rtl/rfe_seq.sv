@@ -89,6 +89,7 @@ module rfe_seq (
   input  logic        op_done,
 
   // global hold
+  input  logic        tone_valid,
   input  logic        tone_ready,
   input  logic        coef_hold_req,
   output logic        hold,
@@ -601,11 +602,15 @@ module rfe_seq (
   end
 
   // global hold
+  // The link holds the pipeline only while a beat is offered and not taken,
+  // because the canceller may wait for tone_valid before it raises
+  // tone_ready. The beat that still arrives in the cycle after the stall
+  // waits in the spare entry of the tone output.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b1;
     end else begin
-      hold <= !tone_ready | !op_active | coef_hold_req;
+      hold <= (tone_valid & !tone_ready) | !op_active | coef_hold_req;
     end
   end
 

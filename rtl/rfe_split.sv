@@ -40,11 +40,8 @@ module rfe_split (
   output logic [127:0] sp_tone
 );
 
-  localparam int WIDTH = 34;
   localparam int READ_DEPTH = 11;
   localparam int BEAT_DEPTH = 6;
-
-  typedef logic [WIDTH-1:0] row_t;
 
   typedef struct packed {
     logic       read_a;
@@ -131,68 +128,6 @@ module rfe_split (
       return 16'h8000;
     end
     return value[15:0];
-  endfunction
-
-  // radix-4 booth rows of x * y, or of -(x * y), plus the correction row.
-  // Each row keeps 19 bits with its sign bit inverted, and the correction
-  // row carries the constant that stands for all the sign extensions.
-  localparam row_t SIGN_CONSTANT = row_t'(0) - (row_t'(21845) << 18);
-
-  function automatic logic [8:0][WIDTH-1:0] booth_rows(input logic [17:0] x,
-                                                        input logic [15:0] y,
-                                                        input logic negate);
-    logic [8:0][WIDTH-1:0] rows;
-    logic [18:0] single;
-    logic [18:0] double;
-    logic [18:0] part;
-    logic [16:0] digits;
-    logic one;
-    logic two;
-    logic minus;
-    single = {x[17], x};
-    double = {x, 1'b0};
-    digits = {y, 1'b0};
-    rows = '0;
-    rows[8] = SIGN_CONSTANT;
-    for (int i = 0; i < 8; i++) begin
-      one = digits[2 * i + 1] ^ digits[2 * i];
-      two = (digits[2 * i + 2] & !digits[2 * i + 1] & !digits[2 * i])
-          | (!digits[2 * i + 2] & digits[2 * i + 1] & digits[2 * i]);
-      minus = digits[2 * i + 2] & !(digits[2 * i + 1] & digits[2 * i]);
-      minus = negate ? ((one | two) & !minus) : minus;
-      part = (({19{one}} & single) | ({19{two}} & double)) ^ {19{minus}};
-      rows[i] = row_t'({!part[18], part[17:0]}) << (2 * i);
-      rows[8][2 * i] = minus;
-    end
-    return rows;
-  endfunction
-
-  function automatic logic [1:0][WIDTH-1:0] carry_save(input row_t a, input row_t b,
-                                                       input row_t c);
-    logic [1:0][WIDTH-1:0] result;
-    result[0] = a ^ b ^ c;
-    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
-    return result;
-  endfunction
-
-  // eighteen rows to four in four adder levels
-  function automatic logic [3:0][WIDTH-1:0] compress(input logic [17:0][WIDTH-1:0] rows);
-    logic [11:0][WIDTH-1:0] level1;
-    logic [7:0][WIDTH-1:0] level2;
-    logic [5:0][WIDTH-1:0] level3;
-    logic [3:0][WIDTH-1:0] result;
-    for (int i = 0; i < 6; i++) begin
-      level1[2 * i +: 2] = carry_save(rows[3 * i], rows[3 * i + 1], rows[3 * i + 2]);
-    end
-    for (int i = 0; i < 4; i++) begin
-      level2[2 * i +: 2] = carry_save(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
-    end
-    level3[1:0] = carry_save(level2[0], level2[1], level2[2]);
-    level3[3:2] = carry_save(level2[3], level2[4], level2[5]);
-    level3[5:4] = level2[7:6];
-    result[1:0] = carry_save(level3[0], level3[1], level3[2]);
-    result[3:2] = carry_save(level3[3], level3[4], level3[5]);
-    return result;
   endfunction
 
   // R(v, 16) from v[33:15] and a flag for v[14:0]
@@ -356,33 +291,35 @@ module rfe_split (
     );
   end
 
-  // even and odd parts
-  logic [17:0]  fold_even_real [2];
-  logic [17:0]  fold_even_imag [2];
-  logic [17:0]  fold_flip_imag [2];
-  logic [17:0]  fold_odd_real [2];
-  logic [17:0]  fold_odd_imag [2];
-  logic [15:0]  dc_zero;
-  logic [31:0]  dc_nyquist;
-  stage_token_t fold_token;
+  // even parts, and the digits of the odd parts
+  logic [16:0]        fold_even_real [2];
+  logic [16:0]        fold_even_imag [2];
+  rfe_booth::digits_t fold_odd_real [2];
+  rfe_booth::digits_t fold_odd_imag [2];
+  logic [15:0]        dc_zero;
+  logic [31:0]        dc_nyquist;
+  stage_token_t       fold_token;
 
   for (genvar p = 0; p < 2; p++) begin : g_fold
     logic [17:0] a_real;
     logic [17:0] a_imag;
     logic [17:0] c_real;
     logic [17:0] c_imag;
+    logic [16:0] even_real;
+    logic [16:0] even_imag;
 
     assign a_real = extend(pick_a[p][31:16]);
     assign a_imag = extend(pick_a[p][15:0]);
     assign c_real = extend(pick_c[p][31:16]);
     assign c_imag = extend(pick_c[p][15:0]);
+    assign even_real = 17'(a_real + c_real);
+    assign even_imag = 17'(a_imag - c_imag);
 
     always_ff @(posedge math_clock) begin
-      fold_even_real[p] <= a_real + c_real;
-      fold_even_imag[p] <= a_imag - c_imag;
-      fold_flip_imag[p] <= c_imag - a_imag;
-      fold_odd_real[p] <= a_imag + c_imag;
-      fold_odd_imag[p] <= c_real - a_real;
+      fold_even_real[p] <= even_real;
+      fold_even_imag[p] <= even_imag;
+      fold_odd_real[p] <= rfe_booth::recode(a_imag + c_imag);
+      fold_odd_imag[p] <= rfe_booth::recode(c_real - a_real);
     end
   end
 
@@ -394,79 +331,53 @@ module rfe_split (
     end
   end
 
-  // products, in four carry-save rows each
-  logic [3:0][WIDTH-1:0] product_real [2];
-  logic [3:0][WIDTH-1:0] product_imag [2];
-  logic [17:0]           product_even_real [2];
-  logic [17:0]           product_even_imag [2];
-  logic [17:0]           product_flip_imag [2];
-  stage_token_t          product_token;
+  // products, in two carry-save rows each
+  logic [1:0][rfe_booth::WIDTH-1:0] product_real [2];
+  logic [1:0][rfe_booth::WIDTH-1:0] product_imag [2];
+  logic [16:0]                      product_even_real [2];
+  logic [16:0]                      product_even_imag [2];
+  stage_token_t                     product_token;
 
   for (genvar p = 0; p < 2; p++) begin : g_product
     always_ff @(posedge math_clock) begin
-      product_real[p] <= compress({booth_rows(fold_odd_imag[p], twiddle_imag[p], 1'b1),
-                                   booth_rows(fold_odd_real[p], twiddle_real[p], 1'b0)});
-      product_imag[p] <= compress({booth_rows(fold_odd_real[p], twiddle_imag[p], 1'b0),
-                                   booth_rows(fold_odd_imag[p], twiddle_real[p], 1'b0)});
+      product_real[p] <= rfe_booth::reduce({
+        rfe_booth::booth_rows(twiddle_imag[p], fold_odd_imag[p], 1'b1),
+        rfe_booth::booth_rows(twiddle_real[p], fold_odd_real[p], 1'b0)});
+      product_imag[p] <= rfe_booth::reduce({
+        rfe_booth::booth_rows(twiddle_real[p], fold_odd_imag[p], 1'b0),
+        rfe_booth::booth_rows(twiddle_imag[p], fold_odd_real[p], 1'b0)});
       product_even_real[p] <= fold_even_real[p];
       product_even_imag[p] <= fold_even_imag[p];
-      product_flip_imag[p] <= fold_flip_imag[p];
     end
   end
 
-  // products down to two rows, with their low 15 bits added
-  // The even part has no bits below bit 15, so only the carry into bit 15
-  // and a flag for the bits below go on from here.
-  typedef struct packed {
-    logic [18:0] upper_a;
-    logic [18:0] upper_b;
-    logic        carry;
-    logic        sticky;
-  } reduced_t;
-
-  function automatic reduced_t reduce(input logic [3:0][WIDTH-1:0] rows, input logic negate);
-    logic [1:0][WIDTH-1:0] first;
-    logic [1:0][WIDTH-1:0] second;
-    logic [15:0]           low;
-    first = carry_save(rows[0], rows[1], rows[2]);
-    second = carry_save(first[0], first[1], rows[3]);
-    if (negate) begin
-      second[0] = ~second[0];
-      second[1] = ~second[1];
-    end
-    low = {1'b0, second[0][14:0]} + {1'b0, second[1][14:0]} + {14'd0, negate, 1'b0};
-    return '{second[0][WIDTH-1:15], second[1][WIDTH-1:15], low[15], low[14:0] != 15'd0};
+  // products added, kept from bit 15 up with a flag for the bits below
+  function automatic logic [19:0] product_upper(input logic [1:0][rfe_booth::WIDTH-1:0] rows);
+    logic [rfe_booth::WIDTH-1:0] total;
+    total = rows[0] + rows[1];
+    return {total[33:15], total[14:0] != 15'd0};
   endfunction
 
-  reduced_t     reduce_real [2];
-  reduced_t     reduce_negated_real [2];
-  reduced_t     reduce_imag [2];
-  logic [17:0]  reduce_even_real [2];
-  logic [17:0]  reduce_even_imag [2];
-  logic [17:0]  reduce_flip_imag [2];
+  logic [19:0]  reduce_real [2];
+  logic [19:0]  reduce_imag [2];
+  logic [16:0]  reduce_even_real [2];
+  logic [16:0]  reduce_even_imag [2];
   stage_token_t reduce_token;
 
-  // the negated product is the two inverted rows plus two
   always_ff @(posedge math_clock) begin
     for (int p = 0; p < 2; p++) begin
-      reduce_real[p] <= reduce(product_real[p], 1'b0);
-      reduce_negated_real[p] <= reduce(product_real[p], 1'b1);
-      reduce_imag[p] <= reduce(product_imag[p], 1'b0);
+      reduce_real[p] <= product_upper(product_real[p]);
+      reduce_imag[p] <= product_upper(product_imag[p]);
       reduce_even_real[p] <= product_even_real[p];
       reduce_even_imag[p] <= product_even_imag[p];
-      reduce_flip_imag[p] <= product_flip_imag[p];
     end
   end
 
   // sums with the even part, from bit 15 up
-  function automatic logic [19:0] sum_upper(input logic [17:0] even, input reduced_t part);
-    logic [1:0][18:0] rows;
-    logic [18:0]      total;
-    rows[0] = {even[17], even} ^ part.upper_a ^ part.upper_b;
-    rows[1] = (({even[17], even} & part.upper_a) | ({even[17], even} & part.upper_b)
-            | (part.upper_a & part.upper_b)) << 1;
-    total = rows[0] + rows[1] + {18'd0, part.carry};
-    return {total, part.sticky};
+  // The negated product keeps the flag of the product, and its upper bits
+  // are the inverted upper bits plus one when the bits below are all zero.
+  function automatic logic [18:0] widen(input logic [16:0] value);
+    return {{2{value[16]}}, value};
   endfunction
 
   logic [19:0]  sum_low_real [2];
@@ -477,10 +388,11 @@ module rfe_split (
 
   always_ff @(posedge math_clock) begin
     for (int p = 0; p < 2; p++) begin
-      sum_low_real[p] <= sum_upper(reduce_even_real[p], reduce_real[p]);
-      sum_high_real[p] <= sum_upper(reduce_even_real[p], reduce_negated_real[p]);
-      sum_low_imag[p] <= sum_upper(reduce_even_imag[p], reduce_imag[p]);
-      sum_high_imag[p] <= sum_upper(reduce_flip_imag[p], reduce_imag[p]);
+      sum_low_real[p] <= {widen(reduce_even_real[p]) + reduce_real[p][19:1], reduce_real[p][0]};
+      sum_high_real[p] <= {widen(reduce_even_real[p]) + ~reduce_real[p][19:1]
+                           + {18'd0, !reduce_real[p][0]}, reduce_real[p][0]};
+      sum_low_imag[p] <= {widen(reduce_even_imag[p]) + reduce_imag[p][19:1], reduce_imag[p][0]};
+      sum_high_imag[p] <= {reduce_imag[p][19:1] - widen(reduce_even_imag[p]), reduce_imag[p][0]};
     end
   end
 

@@ -38,9 +38,9 @@ module rfe_tone_out (
   assign incoming = '{beat_data, beat_exp, beat_line, beat_index, beat_err, beat_last};
 
   // skid control
-  // The hold reaches the pipeline one cycle after tone_ready, so one beat
-  // can still arrive after the link stopped taking them. It waits in the
-  // spare entry.
+  // The hold reaches the pipeline one cycle after a stalled beat, so one
+  // beat can still arrive after the link stopped taking them. It waits in
+  // the spare entry.
   assign transfer = tone_valid & tone_ready;
   assign output_free = !tone_valid | transfer;
   assign spare_load = beat_valid & (spare_valid ? transfer : !output_free);
@@ -75,10 +75,11 @@ module rfe_tone_out (
   assign tone_err = current.error;
   assign tone_last = current.last;
 
-  // no beat is dropped
+  // The spare fills only in a stalled cycle, and the hold stays high while
+  // it is full, so no beat meets a full spare and none is dropped.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(beat_valid & spare_valid & !transfer));
+      assert (!(beat_valid & spare_valid));
     end
   end
 

@@ -20,9 +20,11 @@ module lecce_rfe_tb;
   localparam logic [7:0] OP_WAIT_BEATS = 8'h15;
   localparam logic [7:0] OP_WAIT_CORE = 8'h16;
   localparam logic [7:0] OP_WAIT_FAB = 8'h17;
+  localparam logic [7:0] OP_WAIT_ADDRESS = 8'h18;
   localparam logic [7:0] OP_READY = 8'h20;
   localparam logic [7:0] OP_CORE_RESET = 8'h30;
   localparam logic [7:0] OP_FAB_RESET = 8'h31;
+  localparam logic [7:0] OP_FAB_RESET_AT = 8'h32;
   localparam logic [7:0] OP_DRAIN = 8'h40;
   localparam logic [7:0] OP_END = 8'hff;
 
@@ -31,6 +33,14 @@ module lecce_rfe_tb;
   localparam int CHECK_EITHER = 2;
   localparam int CHECK_VARIANT = 3;
   localparam int CHECK_FIRST_ACCESS = 4;
+  localparam int CHECK_OLD_NEW = 5;
+
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int RESP_EITHER = 2;
+
+  // every transfer ends within this many fabric cycles of its address phase
+  localparam int BUS_CYCLE_LIMIT = 32;
 
   localparam logic [15:0] ID_ADDR = 16'h0000;
 
@@ -497,6 +507,7 @@ module lecce_rfe_tb;
   int ready_left;
   int ready_stop_run;
   int ready_stop_position;
+  int ready_beats;
 
   task automatic drive_samples();
     logic [127:0] descriptor;
@@ -572,7 +583,9 @@ module lecce_rfe_tb;
     ready_state = xorshift(ready_state);
     draw = ready_state;
 
-    // mode 3 drops tone_ready just before a given beat of a run, mode 4 raises it one cycle in N
+    // Mode 3 drops tone_ready just before a given beat of a run, mode 4 raises it one cycle in N.
+    // Mode 5 is a canceller that raises tone_ready only after it has seen tone_valid, after a
+    // random pause of up to ready_drop cycles, and lowers it after every N accepted beats.
     if (ready_mode == 3 && (runs_done > ready_stop_run
                             || (run_active == ready_stop_run && run_position >= ready_stop_position)))
       ready_mode = 1;
@@ -586,6 +599,23 @@ module lecce_rfe_tb;
         end else begin
           ready_left = ready_stretch_max - 1;
           tone_ready = 1'b1;
+        end
+      end
+      5: begin
+        if (tone_valid && tone_ready) begin
+          ready_beats++;
+          if (ready_beats >= ready_stretch_max) begin
+            ready_beats = 0;
+            ready_left = ready_drop > 0 ? int'(draw[15:0]) % (ready_drop + 1) : 0;
+            tone_ready = 1'b0;
+          end
+        end else if (!tone_valid) begin
+          tone_ready = 1'b0;
+        end else if (!tone_ready) begin
+          if (ready_left > 0)
+            ready_left--;
+          else
+            tone_ready = 1'b1;
         end
       end
       default: begin
@@ -625,6 +655,7 @@ module lecce_rfe_tb;
   logic [31:0] bus_mask [BUS_RING];
   logic bus_resp [BUS_RING];
   logic bus_seq [BUS_RING];
+  logic bus_note [BUS_RING];
   int bus_busy [BUS_RING];
   logic [31:0] bus_rdata [BUS_RING];
   int bus_waits [BUS_RING];
@@ -639,6 +670,9 @@ module lecce_rfe_tb;
   int reference_waits;
   logic [31:0] poll_data;
   logic poll_resp;
+  logic write_refused;
+  int addresses_taken;
+  real address_time;
 
   function automatic string bus_text(input int slot);
     string text;
@@ -659,6 +693,7 @@ module lecce_rfe_tb;
     bus_value[slot] = value;
     bus_mask[slot] = mask;
     bus_seq[slot] = burst[0];
+    bus_note[slot] = burst[16];
     bus_busy[slot] = (burst >> 8) & 15;
     bus_pushed++;
   endtask
@@ -706,10 +741,15 @@ module lecce_rfe_tb;
         CHECK_VARIANT: begin
           if (variant == 0)
             fail($sformatf("%0s checked before the beats showed the outcome", bus_text(slot)));
-          $display("%0s: %0s", bus_text(slot), variant == 2
+          if (write_refused && variant == 2)
+            fail($sformatf("%0s: the beats used a value written by a transfer that ended with ERROR",
+                           bus_text(slot)));
+          $display("%0s: %0s", bus_text(slot), write_refused
+                   ? "the bus write ended with ERROR and the coefficient kept its update"
+                   : variant == 2
                    ? "the equalizer read the value written by the bus and updated it"
                    : "the bus write waited for the write-back or came after it");
-          expected = variant == 2 ? bus_value[slot] : bus_data[slot];
+          expected = write_refused ? bus_mask[slot] : variant == 2 ? bus_value[slot] : bus_data[slot];
           if (bus_rdata[slot] != expected)
             fail($sformatf("%0s returned 0x%08h, expected 0x%08h for outcome %0d", bus_text(slot),
                            bus_rdata[slot], expected, variant));
@@ -720,9 +760,20 @@ module lecce_rfe_tb;
             fail($sformatf("%0s returned 0x%08h, expected 0x%08h", bus_text(slot), bus_rdata[slot],
                            expected));
         end
+        CHECK_OLD_NEW: begin
+          if (bus_rdata[slot] == bus_data[slot])
+            $display("%0s holds its old value", bus_text(slot));
+          else if (bus_rdata[slot] == bus_value[slot])
+            $display("%0s holds the written value", bus_text(slot));
+          else
+            fail($sformatf("%0s returned 0x%08h, neither the old value 0x%08h nor the written 0x%08h",
+                           bus_text(slot), bus_rdata[slot], bus_data[slot], bus_value[slot]));
+        end
         default: ;
       endcase
     end
+    if (bus_note[slot])
+      write_refused = bus_resp[slot];
     poll_data = bus_rdata[slot];
     poll_resp = bus_resp[slot];
   endtask
@@ -747,6 +798,9 @@ module lecce_rfe_tb;
         end else begin
           if (error_first)
             fail("ERROR response longer than two cycles");
+          if (data_waits + 1 >= BUS_CYCLE_LIMIT)
+            fail($sformatf("%0s has not ended %0d fabric cycles after its address phase",
+                           bus_text(bus_accepted % BUS_RING), BUS_CYCLE_LIMIT));
           error_first = ahb_hresp;
           data_waits++;
         end
@@ -760,6 +814,8 @@ module lecce_rfe_tb;
         address_valid = 1'b0;
         data_valid = 1'b1;
         data_waits = 0;
+        address_time = $realtime;
+        addresses_taken++;
       end
     end else if (bus_check_on && fab_cycle >= fab_reset_fall + 4) begin
       if (!ahb_hreadyout || ahb_hresp)
@@ -811,10 +867,11 @@ module lecce_rfe_tb;
         end
       endcase
     end
-    if (data_valid && bus_flags[bus_accepted % BUS_RING][0])
-      ahb_hwdata = bus_data[bus_accepted % BUS_RING];
-    else
-      ahb_hwdata = draw;
+    // The write data stays on the bus while the master is in reset, because the slave may
+    // have taken the address phase of a write just before the reset reached it.
+    if (!fab_master_reset)
+      ahb_hwdata = data_valid && bus_flags[bus_accepted % BUS_RING][0] ? bus_data[bus_accepted % BUS_RING]
+                                                                       : draw;
   end
 
   task automatic bus_wait();
@@ -872,7 +929,7 @@ module lecce_rfe_tb;
     bound = int'(command[55:24]);
 
     // a write in flight when the reset falls may end either way
-    bus_push(write_flags(2), junk_addr, command[119:88], 32'h0, 32'h0);
+    bus_push(write_flags(RESP_EITHER), junk_addr, command[119:88], 32'h0, 32'h0);
     while (bus_accepted < bus_pushed && !data_valid)
       @(posedge fab_clk);
     @(posedge fab_clk);
@@ -888,9 +945,9 @@ module lecce_rfe_tb;
     errors = 0;
     while (cycle < core_reset_fall + longint'(duration)) begin
       if (errors % 2 == 0)
-        bus_push(write_flags(1), junk_addr, command[119:88] ^ 32'(errors), 32'h0, 32'h0);
+        bus_push(write_flags(RESP_ERROR), junk_addr, command[119:88] ^ 32'(errors), 32'h0, 32'h0);
       else
-        bus_push(read_flags(CHECK_NONE, 1), ID_ADDR, 32'h0, 32'h0, 32'h0);
+        bus_push(read_flags(CHECK_NONE, RESP_ERROR), ID_ADDR, 32'h0, 32'h0, 32'h0);
       bus_wait();
       errors++;
     end
@@ -904,13 +961,13 @@ module lecce_rfe_tb;
     rise_fab = fab_cycle;
     if (!slot_active || slot_next != slot_at_fall)
       fail("core reset did not fall and rise inside one symbol of samples");
-    bus_push(write_flags(1), first_addr, command[87:56], 32'h0, 32'h0);
+    bus_push(write_flags(RESP_ERROR), first_addr, command[87:56], 32'h0, 32'h0);
     bus_wait();
 
     // accesses succeed once core-ready is seen
     okay_fab = 0;
     while (okay_fab == 0) begin
-      bus_push(read_flags(CHECK_NONE, 2), ID_ADDR, 32'h0, 32'h0, 32'h0);
+      bus_push(read_flags(CHECK_NONE, RESP_EITHER), ID_ADDR, 32'h0, 32'h0, 32'h0);
       bus_wait();
       if (!poll_resp)
         okay_fab = fab_cycle;
@@ -947,7 +1004,7 @@ module lecce_rfe_tb;
     delay = int'(command[55:40]);
 
     // a write taken by the core completes even when its response is lost
-    bus_push(write_flags(2), write_addr, command[119:88], 32'h0, 32'h0);
+    bus_push(write_flags(RESP_EITHER), write_addr, command[119:88], 32'h0, 32'h0);
     while (bus_accepted < bus_pushed && !data_valid)
       @(posedge fab_clk);
     repeat (2) @(posedge fab_clk);
@@ -966,7 +1023,7 @@ module lecce_rfe_tb;
     fab_master_reset = 1'b0;
     rise_fab = fab_cycle;
     repeat (delay) @(posedge fab_clk);
-    bus_push(write_flags(2), first_addr, command[87:56], 32'h0, 32'h0);
+    bus_push(write_flags(RESP_EITHER), first_addr, command[87:56], 32'h0, 32'h0);
     bus_wait();
     first_access_okay = !poll_resp;
     $display("fabric reset: the access %0d fabric cycles after the release ended with %0s", delay,
@@ -974,7 +1031,7 @@ module lecce_rfe_tb;
 
     okay_fab = first_access_okay ? fab_cycle : 0;
     while (okay_fab == 0) begin
-      bus_push(read_flags(CHECK_NONE, 2), ID_ADDR, 32'h0, 32'h0, 32'h0);
+      bus_push(read_flags(CHECK_NONE, RESP_EITHER), ID_ADDR, 32'h0, 32'h0, 32'h0);
       bus_wait();
       if (!poll_resp)
         okay_fab = fab_cycle;
@@ -982,6 +1039,84 @@ module lecce_rfe_tb;
         fail("no OKAY response after the fabric reset");
     end
     $display("fabric reset: first OKAY %0d fabric cycles after release", okay_fab - rise_fab);
+  endtask
+
+  // Fabric reset at a set time after the address phase of a write, then writes from the first
+  // fabric cycle after the release until one ends with OKAY. Attempt i writes value + i to the
+  // word at base + 4 i, which holds the inverse of that value beforehand.
+  task automatic fab_reset_at(input logic [159:0] command);
+    logic [15:0] target;
+    logic [15:0] attempt_base;
+    logic [31:0] attempt_value;
+    real offset;
+    real pin_time;
+    int duration;
+    int bound;
+    int presented;
+    int taken;
+    int first_okay;
+    logic response_seen;
+    longint rise_fab;
+    longint okay_fab;
+
+    target = command[135:120];
+    attempt_base = command[151:136];
+    attempt_value = command[87:56];
+    offset = $itor($signed(command[55:24])) / 1000.0;
+    duration = int'(command[7:0]);
+    bound = int'(command[23:8]);
+    if (offset <= -2.0 || duration < 4)
+      fail($sformatf("fabric reset at %0.3f ns for %0d cycles cannot be applied", offset, duration));
+
+    // the slave is idle, so the address phase is the first rising edge after the write is presented
+    bus_wait();
+    @(posedge fab_clk);
+    presented = bus_presented;
+    taken = addresses_taken;
+    bus_push(write_flags(RESP_EITHER), target, command[119:88], 32'h0, 32'h0);
+    wait (bus_presented > presented);
+    if (!ahb_hreadyout)
+      fail("slave busy when the write was presented");
+    pin_time = $realtime + 2.0 + offset;
+    #(pin_time - $realtime);
+    if (offset > 0.0 && (addresses_taken != taken + 1 || pin_time - address_time - offset > 0.001
+                         || pin_time - address_time - offset < -0.001))
+      fail("the write's address phase was not at the expected edge");
+    // the master has put the write on the bus and drives its data through the data phase
+    response_seen = bus_done == bus_pushed;
+    ahb_hwdata = command[119:88];
+    fab_rst_n = 1'b0;
+    fab_master_reset = 1'b1;
+    fab_reset_fall = fab_cycle + 1;
+    bus_abort();
+    repeat (duration) @(posedge fab_clk);
+    #(0.5);
+    fab_rst_n = 1'b1;
+    fab_master_reset = 1'b0;
+    rise_fab = fab_cycle;
+
+    // ERROR until the slave sees core-ready, then OKAY
+    first_okay = -1;
+    for (int i = 0; i < 8 && first_okay < 0; i++) begin
+      bus_push(write_flags(RESP_EITHER), attempt_base + 16'(4 * i), attempt_value + 32'(i), 32'h0, 32'h0);
+      bus_wait();
+      if (!poll_resp)
+        first_okay = i;
+    end
+    okay_fab = fab_cycle;
+    if (first_okay < 0 || okay_fab - rise_fab > longint'(bound))
+      fail($sformatf("no OKAY response within %0d fabric cycles of the fabric reset", bound));
+
+    // writes that ended with ERROR left their words alone
+    for (int i = 0; i <= first_okay; i++)
+      bus_push(read_flags(CHECK_EQUAL, RESP_OKAY), attempt_base + 16'(4 * i),
+               i == first_okay ? attempt_value + 32'(i) : ~(attempt_value + 32'(i)), 32'h0, 32'hffffffff);
+    bus_push(write_flags(RESP_OKAY), attempt_base + 16'(4 * first_okay), ~(attempt_value + 32'(first_okay)),
+             32'h0, 32'h0);
+    bus_wait();
+    $display("fabric reset %0.2f ns after the address phase of write 0x%04h: response %0s, %0d ERROR %0s",
+             offset, target, response_seen ? "seen" : "lost", first_okay,
+             $sformatf("responses after the release, first OKAY %0d fabric cycles after it", okay_fab - rise_fab));
   endtask
 
   task automatic drain_figure(input int first, input int last);
@@ -1022,6 +1157,9 @@ module lecce_rfe_tb;
     logic [15:0] flags;
     int count;
     int tries;
+    int stall_limit;
+    int progress_beats;
+    longint progress_cycle;
 
     for (int i = 1; i <= script_count; i++) begin
       command = script_mem[i];
@@ -1042,7 +1180,7 @@ module lecce_rfe_tb;
             if (tries == count)
               fail($sformatf("poll of 0x%04h gave 0x%08h, not 0x%08h under mask 0x%08h",
                              command[135:120], poll_data, command[119:88], command[55:24]));
-            bus_push(read_flags(CHECK_NONE, 0), command[135:120], 32'h0, 32'h0, 32'h0);
+            bus_push(read_flags(CHECK_NONE, RESP_OKAY), command[135:120], 32'h0, 32'h0, 32'h0);
             bus_wait();
             tries++;
           end while ((poll_data & command[55:24]) != (command[119:88] & command[55:24]));
@@ -1060,13 +1198,30 @@ module lecce_rfe_tb;
           if (slots_done > int'(command[119:88])
               || (slot_active && slot_next == int'(command[119:88]) && slot_passed(count, 1'b0)))
             fail($sformatf("script fell behind slot %0d sample %0d", command[119:88], count));
-        OP_WAIT_RUNS:
-          while (runs_done < count)
+        OP_WAIT_RUNS: begin
+          stall_limit = int'(command[119:88]);
+          progress_cycle = cycle;
+          progress_beats = beats_seen;
+          while (runs_done < count) begin
             @(posedge core_clk);
-        OP_WAIT_BEATS:
+            if (beats_seen != progress_beats) begin
+              progress_beats = beats_seen;
+              progress_cycle = cycle;
+            end else if (stall_limit > 0 && cycle - progress_cycle > longint'(stall_limit)) begin
+              fail($sformatf("no beat for %0d cycles while run %0d is due (tone_valid %0d, tone_ready %0d)",
+                             stall_limit, runs_done, tone_valid, tone_ready));
+            end
+          end
+        end
+        OP_WAIT_BEATS: begin
+          if (flags[0] && runs_done > int'(command[119:88]))
+            fail($sformatf("script fell behind run %0d beat %0d", command[119:88], count));
           while (runs_done <= int'(command[119:88])
                  && !(run_active == int'(command[119:88]) && run_position >= count))
             @(posedge core_clk);
+        end
+        OP_WAIT_ADDRESS:
+          wait (bus_presented == bus_pushed && !address_valid);
         OP_WAIT_CORE:
           repeat (count) @(posedge core_clk);
         OP_WAIT_FAB:
@@ -1078,6 +1233,7 @@ module lecce_rfe_tb;
           ready_stretch = int'(command[103:96]);
           ready_stretch_max = count > 0 ? count : 1;
           ready_left = 0;
+          ready_beats = 0;
           ready_stop_run = int'(command[119:88]);
           ready_stop_position = count;
         end
@@ -1085,6 +1241,8 @@ module lecce_rfe_tb;
           core_reset(command);
         OP_FAB_RESET:
           fab_reset(command);
+        OP_FAB_RESET_AT:
+          fab_reset_at(command);
         OP_DRAIN:
           drain_figure(int'(command[119:88]), count);
         OP_END: ;
@@ -1162,6 +1320,7 @@ module lecce_rfe_tb;
     ready_left = 0;
     ready_stop_run = 0;
     ready_stop_position = 0;
+    ready_beats = 0;
     bus_pushed = 0;
     bus_presented = 0;
     bus_accepted = 0;
@@ -1173,6 +1332,9 @@ module lecce_rfe_tb;
     reference_waits = 0;
     poll_data = 32'h0;
     poll_resp = 1'b0;
+    write_refused = 1'b0;
+    addresses_taken = 0;
+    address_time = 0.0;
 
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test given");
@@ -1206,7 +1368,7 @@ module lecce_rfe_tb;
     while (poll_resp) begin
       if (fab_cycle > 60)
         fail("no OKAY response after the power-up reset");
-      bus_push(read_flags(CHECK_NONE, 2), ID_ADDR, 32'h0, 32'h0, 32'h0);
+      bus_push(read_flags(CHECK_NONE, RESP_EITHER), ID_ADDR, 32'h0, 32'h0, 32'h0);
       bus_wait();
     end
 

@@ -13,6 +13,7 @@ foreach lib [lsort [glob lib/asap7sc7p5t_*.lib]] {
 foreach {top period} {rfe_ahb 4000 rfe_regs 889} {
   yosys design -reset
   yosys read_slang $rtl/rfe_sync.sv $rtl/$top.sv --top $top
+  yosys chformal -remove
   yosys synth -top $top -flatten
   yosys dfflibmap -liberty $flops -dont_use *x1p* -dont_use *xp* -dont_use SDF* -dont_use ICG*
   yosys abc -D $period {*}$gate_args -dont_use *x1p* -dont_use *xp*

@@ -224,8 +224,18 @@ module tb_bus;
   end
 
   // hold register of the sequencer
+  // tone_ready low stands for a beat offered and not taken, since the
+  // bench has no tone link
   always_ff @(posedge core_clk)
     hold <= !tone_ready || !op_active || coef_hold_req;
+
+  // tone_ready dropped at random, one cycle in ready_drop_rate
+  int ready_drop_rate = 0;
+
+  always @(negedge core_clk) begin
+    if (ready_drop_rate != 0)
+      tone_ready = $urandom_range(1, ready_drop_rate) != 1;
+  end
 
   // equalizer stand-in
   // One word at a time is read in an unheld cycle, kept in flight for a few
@@ -282,6 +292,15 @@ module tb_bus;
   end
 
   // monitors
+  int ack_rises       = 0;
+  logic ack_before    = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (bus_ack && !ack_before)
+      ack_rises++;
+    ack_before <= bus_ack;
+  end
+
   int failures        = 0;
   int checks          = 0;
   int inject_count [4] = '{default: 0};
@@ -383,6 +402,8 @@ module tb_bus;
   // made, so consecutive calls overlap an address phase with the last cycle
   // of the previous data phase.
   time fab_rise_time = 0;
+  int  longest_transfer = 0;
+  int  transfer_limit = 32;
 
   always @(posedge fab_clk)
     fab_rise_time = $time;
@@ -419,6 +440,12 @@ module tb_bus;
     end
     error = hresp;
     rdata = hrdata;
+    if (waits + 1 > longest_transfer)
+      longest_transfer = waits + 1;
+    if (core_high + core_low <= 889 && fab_rst_n && waits + 1 > transfer_limit) begin
+      failures++;
+      $display("FAIL %0t transfer to %h takes %0d cycles after its address phase", $time, address, waits + 1);
+    end
     if (error && error_waits != 1) begin
       failures++;
       $display("FAIL %0t ERROR response to %h is not two cycles", $time, address);
@@ -495,6 +522,12 @@ module tb_bus;
     eq_enable = 1'b0;
     eq_pin    = 1'b0;
     while (eq_in_flight)
+      @(negedge core_clk);
+  endtask
+
+  // until a bus access waits for a word in flight
+  task automatic wait_busy();
+    while (!(u_regs.coef_state == u_regs.COEF_BUSY && !u_regs.engine_fill))
       @(negedge core_clk);
   endtask
 
@@ -794,20 +827,22 @@ module tb_bus;
     write32(16'h0198, 32'h1);
     read32(16'h000c, data);
     check(data[3:0] == 4'b1100, "fill busy shows lines 2 and 3");
-    write32(coef_address(2, 1000), 32'h5555_aaaa);
+    expect_error(1'b1, coef_address(2, 1000), 3'b010);
+    expect_error(1'b0, coef_address(3, 77), 3'b010);
     read32(16'h000c, data);
-    check(data[2] == 1'b0, "a coefficient write to a line being filled waits for its fill");
-    expect_read(coef_address(2, 1000), 32'h5555_aaaa);
-    expect_read(coef_address(3, 77), 32'h0bad_cafe);
-    expect_read(coef_address(2, 1001), 32'h0bad_cafe);
+    check(data[3:2] != 2'b00, "accesses refused while their line is being filled");
+    write32(coef_address(0, 1000), 32'h5555_aaaa);
+    expect_read(coef_address(0, 1000), 32'h5555_aaaa);
     do
       read32(16'h000c, data);
     while (data[3:0] != 4'b0000);
     for (word = 0; word < 256; word++) begin
       check(peek(3, word) == {8{32'h0bad_cafe}}, $sformatf("word %0d of line 3 filled", word));
-      if (word != word_of(1000))
-        check(peek(2, word) == {8{32'h0bad_cafe}}, $sformatf("word %0d of line 2 filled", word));
+      check(peek(2, word) == {8{32'h0bad_cafe}}, $sformatf("word %0d of line 2 filled", word));
     end
+    write32(coef_address(2, 1000), 32'h5555_aaaa);
+    expect_read(coef_address(2, 1000), 32'h5555_aaaa);
+    expect_read(coef_address(2, 1001), 32'h0bad_cafe);
     check(memory_errors() == 0, "memory port rules during fills");
   endtask
 
@@ -859,11 +894,13 @@ module tb_bus;
     end
     $display("output phase running: longest core-side access %0d cycles", worst);
 
-    // long backpressure
+    // long backpressure, on words other than the one left in flight
     tone_ready = 1'b0;
     worst = 0;
     for (int index = 0; index < 32; index++) begin
-      tone  = $urandom_range(0, 2047);
+      do
+        tone = $urandom_range(0, 2047);
+      while (eq_in_flight && 8'(word_of(tone)) == eq_flight_word);
       value = $urandom();
       measure_access(2, tone, value, core_wait);
       if (core_wait > worst)
@@ -929,11 +966,11 @@ module tb_bus;
         done = 1'b1;
       end
       begin
-        core_cycles(20);
+        wait_busy();
         hold_before = hold_req_cycles;
-        core_cycles(300);
+        core_cycles(24);
         check(!done, "write to a word in flight waits for the write-back");
-        check(hold_req_cycles - hold_before <= 2, "no hold is asked for while the word is in flight");
+        check(hold_req_cycles - hold_before <= 1, "no hold is asked for while the word is in flight");
         release_pin();
       end
     join
@@ -957,7 +994,8 @@ module tb_bus;
         done = 1'b1;
       end
       begin
-        core_cycles(300);
+        wait_busy();
+        core_cycles(24);
         check(!done, "read of a word in flight waits for the write-back");
         release_pin();
       end
@@ -988,6 +1026,123 @@ module tb_bus;
     check(memory_errors() == 0, "memory port rules with words in flight");
   endtask
 
+  // A word in flight in a pipeline held by the link. An access to it ends
+  // with ERROR and no effect, and every other access completes in held
+  // cycles.
+  task automatic test_link_held();
+    logic [255:0] old;
+    logic [255:0] word;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic error;
+    int writes_before;
+    int tone;
+    int refused;
+    int completed;
+    fill_pattern();
+    eq_delta   = 1'b1;
+    tone_ready = 1'b1;
+    op_line    = 2'd1;
+    op_active  = 1'b1;
+
+    // held for as long as the test needs
+    tone = 900;
+    pin_word(word_of(tone));
+    eq_enable = 1'b0;
+    @(negedge core_clk);
+    tone_ready = 1'b0;
+    eq_pin     = 1'b0;
+    old = peek(1, word_of(tone));
+    writes_before = bus_write_cycles;
+    ahb(1'b1, coef_address(1, tone), 32'h1111_2222, 3'b010, data, error);
+    check(error, "write to a word held in flight gets ERROR");
+    ahb(1'b0, coef_address(1, tone), 32'h0, 3'b010, data, error);
+    check(error, "read of a word held in flight gets ERROR");
+    check(peek(1, word_of(tone)) == old && bus_write_cycles == writes_before,
+          "refused accesses have no effect");
+    write32(coef_address(1, tone + 1), 32'h3333_4444);
+    expect_read(coef_address(1, tone + 1), 32'h3333_4444);
+    check(eq_in_flight, "the word stays in flight while the link holds");
+    @(negedge core_clk);
+    tone_ready = 1'b1;
+    while (eq_in_flight)
+      @(negedge core_clk);
+    word = peek(1, word_of(tone));
+    for (int lane = 0; lane < 8; lane++)
+      check(lane_of(word, lane) == lane_of(old, lane) + 32'h0001_0001, "write-back after the link hold");
+
+    // tone_ready dropped at random while an access waits for the word
+    refused = 0;
+    completed = 0;
+    for (int trial = 0; trial < 32; trial++) begin
+      tone  = 64 * trial + 5;
+      value = $urandom();
+      pin_word(word_of(tone));
+      eq_enable = 1'b0;
+      old = peek(1, word_of(tone));
+      ready_drop_rate = 6 + trial % 10;
+      fork
+        begin
+          ahb(1'b1, coef_address(1, tone), value, 3'b010, data, error);
+        end
+        begin
+          wait_busy();
+          core_cycles(trial % 16);
+          @(negedge core_clk);
+          eq_pin = 1'b0;
+        end
+      join
+      ready_drop_rate = 0;
+      @(negedge core_clk);
+      tone_ready = 1'b1;
+      while (eq_in_flight)
+        @(negedge core_clk);
+      word = peek(1, word_of(tone));
+      if (error)
+        refused++;
+      else
+        completed++;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane == tone / 256 && !error)
+          check(lane_of(word, lane) == value, "write that waited lands after the write-back");
+        else
+          check(lane_of(word, lane) == lane_of(old, lane) + 32'h0001_0001,
+                "write-back kept, and a refused write has no effect");
+      end
+    end
+    $display("link drops while waiting: %0d accesses refused, %0d completed", refused, completed);
+    check(refused > 0 && completed > 0, "both outcomes met under random drops");
+
+    // a fill meets a word held in flight and gives way to bus accesses
+    write32(16'h0008, 32'h4444_5555);
+    tone = 1700;
+    pin_word(word_of(tone));
+    eq_enable = 1'b0;
+    @(negedge core_clk);
+    tone_ready = 1'b0;
+    eq_pin     = 1'b0;
+    write32(16'h0158, 32'h1);
+    while (!(u_regs.coef_state == u_regs.COEF_BUSY && u_regs.engine_fill))
+      @(negedge core_clk);
+    core_cycles(100);
+    check(u_regs.coef_state == u_regs.COEF_BUSY && u_regs.engine_fill, "the fill waits on the held word");
+    write32(coef_address(0, 33), 32'h7777_8888);
+    expect_read(coef_address(0, 33), 32'h7777_8888);
+    expect_error(1'b0, coef_address(1, 34), 3'b010);
+    read32(16'h000c, data);
+    check(data[3:0] == 4'b0010, "fill of line 1 busy while the link holds");
+    @(negedge core_clk);
+    tone_ready = 1'b1;
+    do
+      read32(16'h000c, data);
+    while (data[3:0] != 4'b0000);
+    for (int index = 0; index < 256; index++)
+      check(peek(1, index) == {8{32'h4444_5555}}, $sformatf("word %0d of line 1 filled", index));
+    op_active = 1'b0;
+    eq_delta  = 1'b0;
+    check(memory_errors() == 0, "memory port rules while the link holds");
+  endtask
+
   task automatic test_core_reset();
     logic [255:0] old;
     logic [31:0] data;
@@ -1012,7 +1167,8 @@ module tb_bus;
         check(error, "access cut by a core reset gets ERROR");
       end
       begin
-        core_cycles(100);
+        wait_busy();
+        core_cycles(10);
         @(negedge core_clk);
         core_rst_n = 1'b0;
         eq_pin     = 1'b0;
@@ -1063,6 +1219,7 @@ module tb_bus;
     logic error;
     int errors_seen;
     int low_before;
+    int acks_before;
     int tone;
     fill_pattern();
     tone_ready = 1'b1;
@@ -1070,22 +1227,25 @@ module tb_bus;
     op_active  = 1'b1;
     eq_delta   = 1'b1;
 
-    // fabric reset while the core waits on a word in flight
+    // Fabric reset while the core waits on a word in flight. The master's
+    // transfer ends when the reset raises hreadyout, and the write-back comes
+    // a few core cycles after the reset.
     tone = 2000;
     pin_word(word_of(tone));
     old = peek(0, word_of(tone));
     low_before = ready_low_cycles;
-    // the master's transfer ends when the reset raises hreadyout
+    acks_before = ack_rises;
     fork
       begin
         ahb(1'b1, coef_address(0, tone), 32'hfeed_f00d, 3'b010, data, error);
       end
       begin
-        while (!bus_req)
-          @(negedge fab_clk);
-        core_cycles(40);
+        wait_busy();
+        core_cycles(4);
         @(negedge fab_clk);
         fab_rst_n = 1'b0;
+        core_cycles(4);
+        release_pin();
       end
     join
     repeat (5)
@@ -1094,13 +1254,8 @@ module tb_bus;
     check(hreadyout === 1'b1 && hresp === 1'b0, "first cycle after a fabric reset is OKAY idle");
     ahb(1'b0, 16'h0004, 32'h0, 3'b010, data, error);
     check(error, "access in the first cycle after a fabric reset gets ERROR");
-    for (int index = 0; index < 10; index++) begin
-      ahb(1'b0, 16'h0004, 32'h0, 3'b010, data, error);
-      check(error, "ERROR while the withdrawn access is still open");
-    end
     check(ready_low_cycles > low_before, "core-ready falls for a withdrawn access");
-    check(!bus_ack, "withdrawn access not acknowledged");
-    release_pin();
+    check(ack_rises == acks_before, "withdrawn access not acknowledged");
     wait_bus_ready(errors_seen);
     check(lane_of(peek(0, word_of(tone)), tone / 256) == 32'hfeed_f00d, "withdrawn write is completed by the core");
     check(lane_of(peek(0, word_of(tone)), 0) == lane_of(old, 0) + 32'h0001_0001, "withdrawn write merged after the write-back");
@@ -1131,6 +1286,136 @@ module tb_bus;
     check(memory_errors() == 0, "memory port rules around a fabric reset");
   endtask
 
+  // Fabric reset at the first fabric edges after the request rises, while
+  // the core takes the access, then a write in the first cycle after the
+  // reset, retried until OKAY. Every register and coefficient then holds its
+  // expected value, and the addressed one its old or its new value.
+  function automatic logic [31:0] register_mask(logic [15:0] address);
+    if (address == 16'h0004)
+      return 32'h0000_03ff;
+    if (address[15:8] == 8'h01 && address[5:2] == 4'h0)
+      return 32'h7f1f_3ff3;
+    if (address[15:8] == 8'h01)
+      return 32'h0000_007f;
+    return 32'hffff_ffff;
+  endfunction
+
+  task automatic test_fabric_reset_window();
+    logic [15:0] address [42];
+    logic [31:0] saved [42];
+    logic [255:0] memory [4][256];
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] next_value;
+    logic [15:0] target;
+    logic error;
+    int count;
+    int taken;
+    int dropped;
+    int attempts;
+    fill_pattern();
+    op_active  = 1'b0;
+    tone_ready = 1'b1;
+    address[0] = 16'h0004;
+    address[1] = 16'h0008;
+    for (int line = 0; line < 4; line++) begin
+      address[2 + 2 * line] = 16'h0100 + 16'(line) * 16'h40;
+      address[3 + 2 * line] = 16'h0104 + 16'(line) * 16'h40;
+    end
+    for (int slot = 0; slot < 32; slot++)
+      address[10 + slot] = 16'h1000 + 16'(slot) * 16'd4;
+    taken   = 0;
+    dropped = 0;
+
+    for (int trial = 0; trial < 16; trial++) begin
+      foreach (address[index])
+        read32(address[index], saved[index]);
+      for (int line = 0; line < 4; line++)
+        for (int word = 0; word < 256; word++)
+          memory[line][word] = peek(line, word);
+      value      = $urandom();
+      next_value = $urandom();
+      case (trial % 4)
+        0: target = address[2 + trial % 8];
+        1: target = address[10 + trial % 32];
+        2: target = 16'h0004;
+        default: target = coef_address(trial % 4, 37 * trial);
+      endcase
+
+      fork
+        begin
+          ahb(1'b1, target, value, 3'b010, data, error);
+        end
+        begin
+          @(posedge bus_req);
+          repeat ((trial / 4) % 3)
+            @(posedge fab_clk);
+          @(negedge fab_clk);
+          fab_rst_n = 1'b0;
+        end
+      join
+      repeat (4)
+        @(negedge fab_clk);
+      fab_rst_n = 1'b1;
+      attempts = 0;
+      do begin
+        ahb(1'b1, 16'h0008, next_value, 3'b010, data, error);
+        attempts++;
+      end while (error && attempts < 200);
+      check(!error, "write after a fabric reset gets OKAY in the end");
+
+      // registers
+      count = 0;
+      foreach (address[index]) begin
+        logic [31:0] mask;
+        read32(address[index], data);
+        mask = register_mask(address[index]);
+        if (address[index] == 16'h0008) begin
+          check(data == next_value, "write after the fabric reset took effect");
+        end else if (address[index] == target) begin
+          check(data == saved[index] || data == (value & mask),
+                $sformatf("register %h holds its old or its new value", target));
+          if (data == (value & mask) && data != saved[index])
+            taken++;
+          else if (data != (value & mask))
+            dropped++;
+        end else begin
+          if (data != saved[index])
+            count++;
+        end
+      end
+      check(count == 0, $sformatf("%0d other registers changed by a fabric reset at %h", count, target));
+
+      // coefficients
+      count = 0;
+      for (int line = 0; line < 4; line++) begin
+        for (int word = 0; word < 256; word++) begin
+          logic [255:0] now;
+          now = peek(line, word);
+          if (target[15] && line == int'(target[14:13]) && word == word_of(int'(target[12:2]))) begin
+            for (int lane = 0; lane < 8; lane++) begin
+              if (lane == int'(target[12:10])) begin
+                check(lane_of(now, lane) == lane_of(memory[line][word], lane) || lane_of(now, lane) == value,
+                      "coefficient holds its old or its new value");
+                if (lane_of(now, lane) == value && value != lane_of(memory[line][word], lane))
+                  taken++;
+                else if (lane_of(now, lane) != value)
+                  dropped++;
+              end else if (lane_of(now, lane) != lane_of(memory[line][word], lane)) begin
+                count++;
+              end
+            end
+          end else if (now != memory[line][word]) begin
+            count++;
+          end
+        end
+      end
+      check(count == 0, $sformatf("%0d other coefficient words changed by a fabric reset", count));
+    end
+    $display("fabric reset as the core takes a write: %0d taken, %0d dropped", taken, dropped);
+    check(memory_errors() == 0, "memory port rules around fabric resets");
+  endtask
+
   initial begin
     #50ms;
     $fatal(1, "watchdog");
@@ -1153,8 +1438,11 @@ module tb_bus;
     test_fill();
     test_output_phase();
     test_in_flight();
+    test_link_held();
     test_core_reset();
     test_fabric_reset();
+    test_fabric_reset_window();
+    $display("longest transfer %0d fabric cycles after its address phase", longest_transfer);
 
     failures += memory_errors();
     $display("%0d checks, %0d failures", checks, failures);

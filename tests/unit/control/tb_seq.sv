@@ -31,6 +31,7 @@ module tb_seq;
   logic [3:0][4:0] ref_exp = '0;
   logic [3:0][6:0] probe_len = '0;
   logic [3:0][6:0] sync_start = '0;
+  logic [3:0]      sync_start_write = '0;
   logic [1:0]      probe_line;
   logic [6:0]      probe_index;
   logic [1:0]      probe_code = '0;
@@ -64,6 +65,7 @@ module tb_seq;
   logic        op_bank_release = 1'b0;
   logic        op_active = 1'b0;
   logic        op_done = 1'b0;
+  logic        tone_valid = 1'b0;
   logic        tone_ready = 1'b1;
   logic        coef_hold_req = 1'b0;
   logic        hold;
@@ -89,13 +91,14 @@ module tb_seq;
     .ref_exp0 (ref_exp[0]), .ref_exp1 (ref_exp[1]), .ref_exp2 (ref_exp[2]), .ref_exp3 (ref_exp[3]),
     .probe_len0 (probe_len[0]), .probe_len1 (probe_len[1]), .probe_len2 (probe_len[2]), .probe_len3 (probe_len[3]),
     .sync_start0 (sync_start[0]), .sync_start1 (sync_start[1]), .sync_start2 (sync_start[2]), .sync_start3 (sync_start[3]),
+    .sync_start_write,
     .probe_line, .probe_index, .probe_code,
     .ld_start, .ld_line, .ld_base, .ld_busy, .ld_done, .ld_read_count, .ld_peak,
     .ft_start, .ft_pass, .ft_shift, .ft_bank, .ft_busy, .ft_done, .ft_peak,
     .tm0_owner, .tm1_owner,
     .op_start, .op_bank, .op_line, .op_exp, .op_split_shift, .op_sync, .op_probe, .op_mu, .op_ref_exp,
     .op_bank_release, .op_active, .op_done,
-    .tone_ready, .coef_hold_req, .hold,
+    .tone_valid, .tone_ready, .coef_hold_req, .hold,
     .frame_count0 (frame_count[0]), .frame_count1 (frame_count[1]),
     .frame_count2 (frame_count[2]), .frame_count3 (frame_count[3]),
     .symbol_count0 (symbol_count[0]), .symbol_count1 (symbol_count[1]),
@@ -177,6 +180,7 @@ module tb_seq;
   int      m_frame[4];
   int      m_symbol[4];
   int      m_sync[4];
+  bit      m_sync_armed[4];
   bit      m_sf_seen[4];
   record_t m_pending[4];
   bit      m_pend_valid[4];
@@ -199,6 +203,7 @@ module tb_seq;
         m_frame[n] = 0;
         m_symbol[n] = 0;
         m_sync[n] = 0;
+        m_sync_armed[n] = 0;
         m_sf_seen[n] = 0;
         m_pend_valid[n] = 0;
         m_waiting[n] = 0;
@@ -211,13 +216,21 @@ module tb_seq;
             m_frame[n] = 0;
             m_symbol[n] = 0;
             m_sf_seen[n] = 1;
-            m_sync[n] = sync_start[n];
+            if (m_sync_armed[n]) begin
+              m_sync[n] = sync_start[n];
+            end
           end else if (sym_tdd[n]) begin
             m_frame[n] = (m_frame[n] + 1) % 256;
             m_symbol[n] = 0;
           end else begin
             m_symbol[n] = (m_symbol[n] + 1) % 64;
           end
+        end
+        // a written start is loaded once, at the next superframe strobe
+        if (sym_start[n] && sym_sf[n]) begin
+          m_sync_armed[n] = sync_start_write[n];
+        end else if (sync_start_write[n]) begin
+          m_sync_armed[n] = 1;
         end
         if (sym_done[n]) begin
           record_t r;
@@ -238,7 +251,9 @@ module tb_seq;
             m_pending[n] = r;
             m_pend_valid[n] = 1;
             m_waiting[n] = 1;
-          end else if (r.sync) begin
+          end
+          // every sync symbol moves the counter on, sent, dropped or disabled
+          if (r.sync) begin
             m_sync[n] = (m_sync[n] + 1) % probe_length(n);
           end
         end
@@ -252,7 +267,12 @@ module tb_seq;
   end
 
   // pending view and hold
+  // The link term is a beat offered and not taken. tone_ready low with no
+  // beat offered must leave the pipeline running, or a canceller that waits
+  // for tone_valid would never see one.
+  bit tone_valid_d = 1'b0;
   bit tone_ready_d = 1'b1;
+  int waiting_for_valid = 0;
   bit coef_hold_req_d = 1'b0;
   bit op_active_d = 1'b0;
   bit rst_n_d = 1'b0;
@@ -260,12 +280,17 @@ module tb_seq;
 
   always @(posedge clk) begin
     rst_n_d <= rst_n;
+    tone_valid_d <= tone_valid;
     tone_ready_d <= tone_ready;
     coef_hold_req_d <= coef_hold_req;
     op_active_d <= op_active;
     drop_expected <= overrun & pend_valid;
     if (rst_n && rst_n_d) begin
-      check(hold == (!tone_ready_d || !op_active_d || coef_hold_req_d), "hold register");
+      check(hold == ((tone_valid_d && !tone_ready_d) || !op_active_d || coef_hold_req_d), "hold register");
+      if (!tone_valid_d && !tone_ready_d && op_active_d && !coef_hold_req_d) begin
+        waiting_for_valid++;
+        check(!hold, "no hold while the canceller waits for a beat");
+      end
       check(overrun_event == drop_expected, "overrun_event");
     end else if (rst_n) begin
       check(hold == 1'b1, "hold set after reset");
@@ -343,9 +368,6 @@ module tb_seq;
           sl_record.first_shift = radix4_rule(ld_peak);
           loaded.push_back(sl_record);
           m_pend_valid[sl_record.line] = 0;
-          if (sl_record.sync) begin
-            m_sync[sl_record.line] = (m_sync[sl_record.line] + 1) % probe_length(sl_record.line);
-          end
         end
       end
     end
@@ -524,6 +546,7 @@ module tb_seq;
   initial begin
     forever begin
       @(negedge clk);
+      tone_valid = ($urandom_range(0, 3) != 0);
       tone_ready = ($urandom_range(0, 3) != 0);
       coef_hold_req = ($urandom_range(0, 15) == 0);
     end
@@ -550,6 +573,9 @@ module tb_seq;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
+    sync_start_write = 4'hf;
+    @(negedge clk);
+    sync_start_write = 4'h0;
 
     // line 2 joins mid-superframe, so it sees no sync symbol before frm_sf
     slot_symbol[2] = 3;
@@ -629,6 +655,7 @@ module tb_seq;
     check(served_seen[0] == 27 && served_seen[1] == 26 && served_seen[2] == 28 && served_seen[3] == 22,
           $sformatf("served %0d %0d %0d %0d", served_seen[0], served_seen[1], served_seen[2], served_seen[3]));
     check(sync_out >= 4, $sformatf("%0d sync symbols with errors", sync_out));
+    check(waiting_for_valid > 100, $sformatf("%0d cycles of a canceller waiting for a beat", waiting_for_valid));
     $display("tb_seq: %0d line-symbols out (%0d sync with errors), %0d drops, %0d checks, %0d errors", symbols_out, sync_out, drops_seen, checks, errors);
     if (errors != 0) begin
       $fatal(1, "tb_seq failed");

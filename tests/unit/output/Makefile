@@ -5,14 +5,14 @@ ICG_MODEL := $(TOP_DIR)/build/common/ICGx2_ASAP7_75t_L.v
 KIT_DIR   := $(FLOW_HOME)/platforms/asap7
 KIT_RAM   := $(KIT_DIR)/verilog/fakeram7_256x256.sv
 
-.PHONY: all lint sim yosys probe synth
+.PHONY: all lint sim yosys probe synth formal
 
-all: lint sim yosys synth
+all: lint sim yosys synth formal
 
 lint:
-	verilator --lint-only -Wall -I$(RTL_DIR) lint.vlt $(RTL_DIR)/rfe_icg.sv $(ICG_MODEL) \
-	  $(RTL_DIR)/rfe_twiddle.sv $(RTL_DIR)/rfe_split.sv --top-module rfe_split
-	verilator --lint-only -Wall lint.vlt $(RTL_DIR)/rfe_icg.sv $(ICG_MODEL) \
+	verilator --lint-only -Wall -I$(RTL_DIR) lint.vlt $(RTL_DIR)/rfe_booth.sv $(RTL_DIR)/rfe_icg.sv \
+	  $(ICG_MODEL) $(RTL_DIR)/rfe_twiddle.sv $(RTL_DIR)/rfe_split.sv --top-module rfe_split
+	verilator --lint-only -Wall lint.vlt $(RTL_DIR)/rfe_booth.sv $(RTL_DIR)/rfe_icg.sv $(ICG_MODEL) \
 	  $(RTL_DIR)/rfe_feq.sv --top-module rfe_feq
 	verilator --lint-only -Wall $(RTL_DIR)/rfe_tone_out.sv --top-module rfe_tone_out
 	verilator --lint-only -Wall lint.vlt $(KIT_RAM) $(RTL_DIR)/rfe_feq_ram.sv \
@@ -25,7 +25,8 @@ sim:
 YOSYS_DIR    := $(BUILD_DIR)/yosys_read
 YOSYS_PASSES := proc; flatten; opt_expr -mux_undef -mux_bool; opt_clean; opt_reduce -fine; \
   wreduce; opt_clean; pmuxtree; bwmuxmap
-YOSYS_FILES  := $(RTL_DIR)/rfe_icg.sv $(RTL_DIR)/rfe_twiddle.sv $(ICG_MODEL) fakeram7_256x256.sv
+YOSYS_FILES  := $(RTL_DIR)/rfe_booth.sv $(RTL_DIR)/rfe_icg.sv $(RTL_DIR)/rfe_twiddle.sv \
+  $(ICG_MODEL) fakeram7_256x256.sv
 
 yosys:
 	rm -rf $(YOSYS_DIR)
@@ -41,6 +42,12 @@ yosys:
 
 probe:
 	python3 probe.py
+
+# skid buffer and hold register, proved for every input sequence; two tasks
+# with the link term removed or replaced by tone_ready alone must fail
+formal:
+	mkdir -p $(BUILD_DIR)
+	sby -f --prefix $(BUILD_DIR)/skid skid.sby
 
 synth:
 	mkdir -p $(BUILD_DIR)/synth

@@ -15,8 +15,8 @@ ROOT = HERE.parents[2]
 BUILD = ROOT / "build" / "output2"
 ICG_MODEL = ROOT / "build" / "common" / "ICGx2_ASAP7_75t_L.v"
 
-RTL = ["rfe_icg.sv", "rfe_twiddle.sv", "rfe_split.sv", "rfe_feq.sv", "rfe_tone_out.sv",
-       "rfe_feq_ram.sv"]
+RTL = ["rfe_booth.sv", "rfe_icg.sv", "rfe_twiddle.sv", "rfe_split.sv", "rfe_feq.sv",
+       "rfe_tone_out.sv", "rfe_feq_ram.sv"]
 BENCH = ["fakeram7_256x256.sv", "tb_bank.sv", "tb_output.sv"]
 
 # line, exp, split shift, sync, probe code, mu, ref exp, ready mode, bus rate
@@ -38,6 +38,9 @@ SYMBOLS = [
     (0, 4, 0, 0, 0, 0, 0, 0, 0, 5, "ties"),
     (1, 19, 0, 1, 1, 2, 4, 0, 0, 0, "tiny"),
     (3, 17, 0, 1, 3, 5, 0, 1, 20, 0, "tiny"),
+    (2, 10, 0, 1, 1, 3, 9, 4, 60, 0, "moderate"),
+    (1, 8, 0, 0, 0, 0, 0, 4, 30, 0, "random"),
+    (0, 13, 1, 1, 3, 0, 12, 4, 80, 0, "random"),
 ]
 
 
@@ -239,7 +242,7 @@ def check_run(folder, records, memories, code, output, checks, seed):
             dones.append(int(fields[1]))
         elif kind == "X":
             releases.append(int(fields[1]))
-        elif kind in "RWMFQ":
+        elif kind in "RWMFQN":
             events.append((int(fields[1]), number, fields))
     checks.add(f"{tag}: every phase ends", len(dones) == len(records),
                f"{len(dones)} of {len(records)}")
@@ -258,6 +261,8 @@ def check_run(folder, records, memories, code, output, checks, seed):
     write_misses = []
     bus_misses = []
     bus_reads = 0
+    refusal_misses = []
+    refusals = 0
     snapshots = []
     x_by_tone = {}
     events.sort(key=lambda e: (e[0], e[1]))
@@ -317,6 +322,10 @@ def check_run(folder, records, memories, code, output, checks, seed):
             memory[line][word] = list(written)
         if kind in "MFQ" and (line, word) in in_flight:
             flight_misses.append((cycle, kind, line, word))
+        if kind == "N":
+            refusals += 1
+            if (line, word) not in in_flight:
+                refusal_misses.append((cycle, line, word))
         if kind == "M":
             lane, value = int(fields[4]), int(fields[5], 16)
             memory[line][word][lane] = (signed16(value >> 16), signed16(value))
@@ -334,6 +343,8 @@ def check_run(folder, records, memories, code, output, checks, seed):
                f"{len(flight_misses)} accesses, first {flight_misses[:2]}")
     checks.add(f"{tag}: bus reads return the memory contents ({bus_reads} reads)",
                not bus_misses, f"{len(bus_misses)} differ, first {bus_misses[:1]}")
+    checks.add(f"{tag}: bus accesses refused only on a word in flight ({refusals} refused)",
+               not refusal_misses, f"{len(refusal_misses)} others, first {refusal_misses[:1]}")
 
     # beats, phase by phase in link order
     position = 0

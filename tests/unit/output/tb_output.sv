@@ -13,6 +13,7 @@ module tb_output;
   localparam int BUS_WAIT = 4;
   localparam int BUS_DATA = 5;
   localparam int BUS_FILL = 6;
+  localparam int BUS_REFUSE = 7;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -103,7 +104,7 @@ module tb_output;
     if (!rst_n) begin
       hold <= 1'b1;
     end else begin
-      hold <= !tone_ready | !op_active | coef_hold_req;
+      hold <= (tone_valid & !tone_ready) | !op_active | coef_hold_req;
     end
   end
 
@@ -367,11 +368,20 @@ module tb_output;
     $fclose(log_file);
     $display("coverage: held cycles %0d, spare entry used %0d, bus accesses in phase %0d, busy words met %0d, bus reads during a pending equalizer read %0d",
              held_cycles, spare_uses, in_phase_accesses, busy_waits, clobber_chances);
+    $display("coverage: bus accesses refused %0d, captures replaced by a bus read two cycles after the equalizer read %0d",
+             refusals, replaced_captures);
+    $display("longest: word in flight %0d unheld cycles, bus wait on a word in flight %0d cycles",
+             longest_flight, longest_busy);
+    if (longest_flight > FLIGHT_LIMIT || longest_busy > FLIGHT_LIMIT) begin
+      errors++;
+      $display("a word stays in flight longer than %0d unheld cycles", FLIGHT_LIMIT);
+    end
     $display("bench errors %0d", errors);
     $finish;
   end
 
-  // tone_ready: always, single drops, long stretches, coin toss
+  // tone_ready: always, single drops, long stretches, coin toss, and a
+  // canceller that raises it only while tone_valid is high
   int stretch = 0;
 
   always @(negedge clk) begin
@@ -386,6 +396,7 @@ module tb_output;
         end
       end
       3: tone_ready <= $urandom % 2;
+      4: tone_ready <= tone_valid && ($urandom % 3 != 0);
       default: tone_ready <= 1'b1;
     endcase
   end
@@ -396,8 +407,13 @@ module tb_output;
   int         bus_kind = 0;
   int         bus_read_cycle = 0;
   logic       in_phase;
+  logic       hold_asked = 1'b0;
 
   assign in_phase = op_active && (op_line == 2'(bus_line));
+
+  always_ff @(posedge clk) begin
+    hold_asked <= rst_n && coef_hold_req;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -442,7 +458,13 @@ module tb_output;
           if (!(in_phase && query_busy)) begin
             coef_hold_req <= 1'b1;
             bus_state <= BUS_ASK;
+          end else if (bus_kind != 9 && hold && !hold_asked) begin
+            $fdisplay(log_file, "N %0d %0d %0d", cycle, bus_line, bus_addr);
+            bus_state <= BUS_REFUSE;
           end
+        end
+        BUS_REFUSE: begin
+          bus_state <= BUS_IDLE;
         end
         BUS_READ: begin
           bus_en <= 4'b0000;
@@ -554,6 +576,7 @@ module tb_output;
   int in_phase_accesses = 0;
   int busy_waits = 0;
   int clobber_chances = 0;
+  int refusals = 0;
   int equalizer_read_age = 9;
 
   always @(posedge clk) begin
@@ -573,6 +596,86 @@ module tb_output;
       equalizer_read_age = (fq_rd_en != 0) ? 0 : equalizer_read_age + 1;
       if (bus_en[op_line] && !bus_we && equalizer_read_age <= 2) begin
         clobber_chances++;
+      end
+      if (bus_state == BUS_REFUSE) begin
+        refusals++;
+      end
+    end
+  end
+
+  // Words in flight, counted in unheld cycles from the read to the
+  // write-back. The register file waits for such a word only while the
+  // pipeline runs, so this bounds a bus access.
+  localparam int FLIGHT_LIMIT = 40;
+
+  int flight_age [256];
+  bit flight_open [256];
+  int longest_flight = 0;
+  int busy_cycles = 0;
+  int longest_busy = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int w = 0; w < 256; w++) begin
+        if (flight_open[w] && !hold) begin
+          flight_age[w]++;
+        end
+      end
+      if (fq_wr_en != 0) begin
+        if (flight_age[fq_wr_addr] > longest_flight) begin
+          longest_flight = flight_age[fq_wr_addr];
+        end
+        flight_open[fq_wr_addr] = 1'b0;
+      end
+      if (op_sync && fq_rd_en != 0) begin
+        flight_open[fq_rd_addr] = 1'b1;
+        flight_age[fq_rd_addr] = 0;
+      end
+      busy_cycles = (bus_state == BUS_BUSY && bus_kind != 9) ? busy_cycles + 1 : 0;
+      if (busy_cycles > longest_busy) begin
+        longest_busy = busy_cycles;
+      end
+    end
+  end
+
+  // Landing copy. An equalizer read issued at t lands in the capture
+  // register at t + 2, and a bus read in the held cycles that follow can
+  // replace it from t + 4. The equalizer must have its own copy by then.
+  logic [255:0] read_word [4];
+  int           read_line [4];
+  bit           read_open [4];
+  int           replaced_captures = 0;
+
+  function automatic logic [255:0] memory_word(int line, logic [7:0] address);
+    case (line)
+      0: return u_fq0.u_ram.mem[address];
+      1: return u_fq1.u_ram.mem[address];
+      2: return u_fq2.u_ram.mem[address];
+      default: return u_fq3.u_ram.mem[address];
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (read_open[2] && u_feq.coef_landed !== read_word[2]) begin
+        errors++;
+        $display("equalizer copy of the word read at %0d differs", cycle - 3);
+      end
+      if (read_open[3] && !read_open[1] && fq_rd_data[read_line[3]] !== read_word[3]) begin
+        replaced_captures++;
+      end
+      for (int stage = 3; stage > 0; stage--) begin
+        read_word[stage] = read_word[stage - 1];
+        read_line[stage] = read_line[stage - 1];
+        read_open[stage] = read_open[stage - 1];
+      end
+      read_open[0] = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        if (fq_rd_en[l]) begin
+          read_open[0] = 1'b1;
+          read_line[0] = l;
+          read_word[0] = memory_word(l, fq_rd_addr);
+        end
       end
     end
   end
