@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/lecce_rfe.toml
 
-.PHONY: all ci ci-function ci-flow model-test vectors bench mutants early lock
+.PHONY: all ci ci-function ci-flow model-test vectors bench mutants early lock signoff own-checks
 
 all: ci
 
@@ -24,13 +24,30 @@ mutants:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RFE_RESULTS)/3_place.odb --out build/signoff/early
 
+# The whole sign-off: the flow to GDS, the command, then the checks of what it
+# does not measure. A failing step does not stop the later ones, and the
+# summary gives each result.
+SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS = check-floorplan check-floorplan-bad check-clock-final check-clock-bad check-vt check-vt-bad \
+  reset-sim reset-sim-bad scan-shift scan-shift-bad
+
+signoff: finish
+	mkdir -p $(SIGNOFF_OUT)
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D run=$(RFE_FLOW_WORK) -j 8 --out $(SIGNOFF_OUT) \
+	  2>&1 | tee $(SIGNOFF_OUT).log; echo $$? > $(SIGNOFF_OUT).status
+	scripts/own_checks.sh $(SIGNOFF_OUT) $(OWN_CHECKS)
+
+own-checks:
+	scripts/own_checks.sh $(SIGNOFF_OUT) $(OWN_CHECKS)
+
 # the landing test: function checks, then the flow through placement with its own checks
 ci: ci-function ci-flow
 
 ci-function: model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 12 --out build/signoff/ci
 
-ci-flow: place check-place early check-floorplan check-floorplan-bad
+ci-flow: place check-place early check-floorplan check-floorplan-bad scan-stitch-bad
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/scan.mk

@@ -652,11 +652,18 @@ Modes and scan
      - both at 5.0 ns (200 MHz), asynchronous
 
 Scan is full, with 15 chains on ``core_clk`` and one on ``fab_clk``, so no
-chain crosses a clock domain and none needs a lockup latch. No chain ends on
-the first stage of a synchronizer. The scan ports stand in the RTL, with
-``scan_out`` tied low until the chains are stitched after placement. In
-shift, ``test_mode`` holds every clock gate open and holds both synchronized
-resets inactive, and ``scan_en`` forces every SRAM chip enable low.
+chain crosses a clock domain and none needs a lockup latch. The scan ports
+stand in the RTL, with ``scan_out`` tied low, and the chains are stitched on
+the detailed-placed layout by location: the core flip-flops in 15 vertical
+stripes of equal count, chain lengths equal within one flip-flop. The ten
+synchronizer stages are in no chain, and each takes its own data input as
+its scan input, so that it synchronizes alike in both modes and feeds only
+the next stage. In shift, ``test_mode`` holds every clock gate open and
+holds both synchronized resets inactive, and ``scan_en`` forces every SRAM
+chip enable low. ``scan_en`` and ``test_mode`` change only between shift
+and capture, so the flow bounds their spread to every flip-flop at 3.0 ns
+(the shift cycle less the shift-mode input budget) rather than a core
+cycle.
 
 Shift-mode budgets are taken against the 5.0 ns clock of that mode. Every
 input, ``scan_in`` and ``scan_en`` among them, arrives 2.0 ns after the
@@ -678,18 +685,18 @@ starting utilization counted as standard cells and macros over the core.
      - 13,548
    * - 6 x ``fakeram7_256x256`` (33.25 x 84.0 um)
      - 16,758
-   * - standard cells at synthesis, scan flip-flops included
-     - 21,300
+   * - standard cells after the scan swap (run b1)
+     - 19,789
    * - total
-     - 51,606
+     - 50,095
    * - core at 52%
-     - 99,240, here 356.0 x 274.1 um (97,567 um2)
+     - 96,336, here 354.0 x 272.2 um (6,555 sites by 1,008 rows)
 
 Macros stand flush with the north core edge in columns along the data flow,
 with their pin edges facing the logic that uses them: the four line buffers
 in two pairs, each pair facing a shared channel, then the two transform
 banks facing the FFT engine, then two columns of coefficient memories facing
-the equalizer channel between them. A south channel of about 107 um, free of
+the equalizer channel between them. A south channel of about 105 um, free of
 macros, holds ingest, load, the sequencer and the whole pass-through bus.
 Sample and pass-through input pins are on the west edge beside the south
 channel, pass-through output pins on the east edge beside the south
@@ -712,9 +719,13 @@ array, one rail every 40 um.
 Clock tree
 ~~~~~~~~~~
 
-The core clock enters on the north edge near the centre. SRAM clock pins
-hang on the register tree after it is built, so each SRAM is clocked with
-the registers that launch and capture its data. Core-domain skew is held
+The core clock enters on the north edge near the centre and the tree is
+built in ``BUFx12`` on M4 to M7, with the wire estimate of M5. SRAM clock
+pins are taken off the clock net before the tree is built and hung on the
+register tree afterwards, each through a buffer of its own fed from the
+nearest net that drives register leaf buffers, so each SRAM is clocked with
+the registers that launch and capture its data. The SRAMs' 50 ps hold at
+every pin is met with delay buffers on their inputs. Core-domain skew is held
 within 80 ps over every register and macro clock pin.
 
 Cell flavours
@@ -727,44 +738,67 @@ Size
 ----
 
 The plan estimated about 56,000 logic cells and about 66,000 placed cells,
-against about 50,000 in the statement of work. The first synthesis with the
-flow's settings (run p2 of the run records) counted these cells by unit.
+against about 50,000 in the statement of work. The table counts the cells
+of the first synthesis with the flow's settings (run p2 of the run records)
+and of the synthesis of the frozen RTL, with inferred clock gates (run b1).
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
+     - Cells, p2
+     - Cells, b1
      - Plan
    * - equalizer (``rfe_feq``)
      - 51,677
+     - 45,710
      - 13,000
    * - FFT engine with three twiddle tables
      - 47,761
+     - 43,496
      - 25,000 with the split's tables
    * - split with two twiddle tables
      - 25,863
+     - 22,764
      - 6,500
    * - register file and bus interface
      - 11,583
+     - 10,000
      - 4,500
    * - SRAM wrappers (capture and input registers)
      - 13,676
+     - 9,852
      - in the hold buffers
    * - ingest, load and sequencer
      - 8,739
+     - 7,842
      - 6,000
    * - pass-through and tone output
      - 2,489
+     - 2,162
      - 1,100
    * - total
      - 161,815
+     - 141,853
      - 56,000
 
-The equalizer and the split hold most of the excess, because each of their
-products is built from Booth rows whose carry-save vectors are held in
-pipeline registers. The standard-cell area is about 19,900 um2 (20,100 um2
-with scan flip-flops), against the estimate of 11,000 um2, and the core is
-sized from it (see *Floorplan*). A smaller build of those multipliers is
-the open item on size, and the butterfly width stays at 4 points a cycle,
-because the drain figure leaves no room for a width of 2 on four lines.
+The equalizer and the split hold most of the excess. Each of their products
+is a radix-4 Booth multiplier whose two carry-save rows are registered, and
+after technology mapping one 18 x 16 product takes about 1,100 cells, about
+1.6 times a count by hand. The three-multiplier form of the complex product
+was tried and came out larger, because of its pre-adders. The 148 clock
+gates that synthesis infers replace the enable multiplexers of the
+registers behind them. The standard-cell area is 18,034 um2 at synthesis and 19,789 um2
+with scan flip-flops, against the estimate of 11,000 um2, and the core is
+sized from it (see *Floorplan*). The butterfly width stays at 4 points a
+cycle, because the drain figure leaves no room for a width of 2 on four
+lines.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 29efbef. Its synthesis (run b1) sets the
+outline, which the flow's configuration holds: a core of 353.97 x 272.16 um
+(6,555 sites by 1,008 rows, 1.30:1) at 52% starting utilization, in a die
+of 358.29 x 276.48 um. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason.

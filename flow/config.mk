@@ -34,12 +34,12 @@ export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 
-# Outline: 6593 sites (356.022 um) by 1015 rows (274.05 um), 1.3:1, sized at 52%
-# for the 20,176 um2 of cells of the first synthesis and 30,306 um2 of macros,
-# with a margin of 40 sites and 8 rows for the pins. The floorplan scripts read
-# the core from the database.
-export CORE_AREA = 2.16 2.16 358.182 276.21
-export DIE_AREA  = 0 0 360.342 278.37
+# Outline: 6555 sites (353.97 um) by 1008 rows (272.16 um), 1.30:1, sized at
+# 52% for the 19,789 um2 of cells of the frozen RTL after the scan swap and
+# 30,306 um2 of macros, inside a ring of 40 sites and 8 rows for the pins. The
+# floorplan scripts read the core from the database.
+export CORE_AREA = 2.16 2.16 356.13 274.32
+export DIE_AREA  = 0 0 358.29 276.48
 
 # floorplan
 export MACRO_PLACEMENT_TCL = $(RFE_FLOW)/macro_place.tcl
@@ -65,7 +65,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(RFE_FLOW)/connect_supplies.tcl
 export POST_RESIZE_TCL        = $(RFE_FLOW)/connect_supplies.tcl
-export POST_DETAIL_PLACE_TCL  = $(RFE_FLOW)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL  = $(RFE_FLOW)/post_detail_place.tcl
 
 # clock tree
 # The tree is built in BUFx12 on M4 to M7 from the north edge. Timing repair
@@ -79,3 +79,6 @@ export RFE_FLOW_SDC           = $(RFE_CONSTRAINTS)/lecce_rfe_flow.sdc
 
 # routing and finishing
 export SKIP_REPORT_METRICS = 1
+
+# The kit ships the SRAMs as abstracts only, so they stay empty cells in the GDS.
+export GDS_ALLOW_EMPTY = fakeram7_.*

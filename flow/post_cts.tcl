@@ -47,10 +47,12 @@ proc rfe_driver {net} {
   return NULL
 }
 
-# Each SRAM gets a clock buffer of its own beside its clock pin, driven from
-# the net that feeds the nearest register leaf buffer. The pin's 25 fF would
-# slow a shared leaf, and the SRAM then lands at the registers' arrival.
+# Each SRAM gets a clock buffer of its own, driven from the nearest net that
+# feeds register leaf buffers and placed halfway to the SRAM's clock pin. The
+# pin's 25 fF would slow a shared leaf, and the SRAM then lands near the
+# registers' arrival.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set units [$block getDbUnitsPerMicron]
 foreach entry $rfe_macro_clocks {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
@@ -61,24 +63,31 @@ foreach entry $rfe_macro_clocks {
   set pin_box [[$inst findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best NULL
+  set feed NULL
   set best_distance 0
   foreach leaf [rfe_leaf_nets $root] {
-    set driver [rfe_driver $leaf]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    set leaf_driver [rfe_driver $leaf]
+    if {$leaf_driver eq "NULL" || ![regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+      continue
+    }
+    set candidate [[$leaf_driver findITerm A] getNet]
+    set driver [rfe_driver $candidate]
+    if {$driver eq "NULL"} {
       continue
     }
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $driver
+    if {$feed eq "NULL" || $distance < $best_distance} {
+      set feed $candidate
+      set feed_x $x
+      set feed_y $y
       set best_distance $distance
     }
   }
-  if {$best eq "NULL"} {
+  if {$feed eq "NULL"} {
     utl::error FLW 953 "no register leaf buffer below $net_name for $inst_name"
   }
-  set feed [[$best findITerm A] getNet]
+
   set name [string map {/ _} $inst_name]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$name]
   set clock_net [odb::dbNet_create $block clknet_macro_$name]
@@ -86,16 +95,21 @@ foreach entry $rfe_macro_clocks {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $clock_net
   [$inst findITerm clk] connect $clock_net
+
+  set x [expr {($feed_x + $pin_x) / 2}]
+  set y [expr {($feed_y + $pin_y) / 2}]
   set macro_box [$inst getBBox]
-  set gap [expr {4 * [$block getDbUnitsPerMicron]}]
-  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    $buffer setLocation [expr {[$macro_box xMin] - $gap}] $pin_y
-  } else {
-    $buffer setLocation [expr {[$macro_box xMax] + $gap}] $pin_y
+  if {$x > [$macro_box xMin] && $x < [$macro_box xMax] && $y > [$macro_box yMin] && $y < [$macro_box yMax]} {
+    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+      set x [expr {[$macro_box xMin] - 4 * $units}]
+    } else {
+      set x [expr {[$macro_box xMax] + 4 * $units}]
+    }
   }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 954 [format "%s clocked from %s, whose leaf buffer %s is %.1f um away" $inst_name \
-    [$feed getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  utl::info FLW 954 [format "%s clocked from %s, whose driver is %.1f um away" $inst_name \
+    [$feed getName] [expr {$best_distance / double($units)}]]
 }
 
 # buffers added here come without supply connections

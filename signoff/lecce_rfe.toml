@@ -32,6 +32,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike and ignores IDLE and BUSY, so htrans[1] alone decides"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
