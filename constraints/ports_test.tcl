@@ -12,6 +12,13 @@ set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set_output_delay {*}$rfe_core -max $scan_core_budget $scan_core_out
 set_output_delay {*}$rfe_core -min 0 $scan_core_out
 
+# A chain's last flip-flop drives scan_out in every mode, but only the tester
+# samples it, in shift. Outside shift mode the setup check on these outputs
+# is taken off, so that the flow does not buffer a port nothing reads.
+if {$rfe_mode ne "shift"} {
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
 # fabric chain
 set_input_delay {*}$rfe_fab -max $scan_fab_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$rfe_fab -min 0 [get_ports {scan_in[15]}]
