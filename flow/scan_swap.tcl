@@ -42,6 +42,53 @@ foreach inst $flops {
 
 utl::info FLW 943 "[llength $flops] flip-flops swapped to scan flip-flops"
 
+# A gate inferred in a kept module whose enable the parent ties high passes
+# every edge, and OpenSTA propagates no clock through an ICG held open that
+# way, so its registers would be neither timed nor balanced by the tree. Such
+# a gate is removed and its registers are clocked from its input.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_net [[$inst findITerm ENA] getNet]
+  set tie NULL
+  if {$enable_net ne "NULL"} {
+    foreach iterm [$enable_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match "TIEHI*" [[[$iterm getInst] getMaster] getName]]} {
+        set tie [$iterm getInst]
+      }
+    }
+  }
+  if {$tie eq "NULL"} {
+    continue
+  }
+  set clock_in [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $clock_in
+    }
+  }
+  foreach pin {SE} {
+    set net [[$inst findITerm $pin] getNet]
+    [$inst findITerm $pin] disconnect
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {[llength [$enable_net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $enable_net
+  }
+  odb::dbNet_destroy $gated
+  incr opened
+}
+utl::info FLW 947 "$opened clock gates with the enable tied high removed"
+
 # Synthesis ties the test enable of the clock gates that it infers low. Test
 # mode must open them for shift, so they join test_mode, and a tie cell left
 # without a load is removed.
