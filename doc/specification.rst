@@ -11,7 +11,9 @@ on the same link and updates the coefficients. A 256-bit downstream tone bus
 of the precoder crosses the block in two fixed register stages.
 
 The block is one flat level, ``lecce_rfe``, hardened on ASAP7 with ten SRAM
-macros. A 16-line chip carries four instances. What is seen at the ports and
+macros and no hardened partition inside it, so it is timed flat as it is
+built and no timing across a hierarchy of blocks applies. A 16-line chip
+carries four instances. What is seen at the ports and
 registers is given in the interface specification (*Lecce-RFE interface*),
 and the review of the plan in *Lecce-RFE design review*.
 

@@ -1,6 +1,3 @@
-# Stitches the scan flip-flops by location once they are legally placed, each
-# chain inside one clock domain, and writes the chain list for the shift
-# simulation and for pattern generation.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core_chains 15

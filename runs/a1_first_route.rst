@@ -62,3 +62,33 @@ Global route
 No overflow, and 17% of the derated resources in use (M2 32.7%, M3 28.3%,
 M4 21.6%). Repair at global route left setup at +0.013 ps and added 229
 hold buffers; the antenna check found no violation.
+
+Detailed route
+--------------
+
+The router's first pass took 64 minutes on 8 threads and peaked at 41.8 GB,
+and left 54,544 violations, most of them on M2::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+   EOL                  0      0   3346      0    587      0    180
+   Metal Spacing      382      0   1306      0   2255      0    127
+   Recheck             37      0  10393      0   6062      0   1058
+   Short                0      1   5025    134   1652     33    191
+   eolKeepOut           0      0  18489      0   1693      0    781
+
+The second pass was still at 41,385 after 28 minutes, 40% of its work, so
+the run was stopped: at that rate the router would not have finished within
+the session. Global routing had shown no overflow, so the cause is local.
+The pin density after the clock tree (``doc/images/a1_pin_density.png``)
+is highest in the equalizer channel between the two
+columns of coefficient memories, where four 256-bit SRAMs face about 33 um
+of logic and their input hold buffers, and in the FFT area beside the
+transform banks. The placer packs every area to its target density of 60%,
+while the south-west corner and the die's edges stay empty. The next run
+lowers the target density so that cells spread into the free area, and
+widens the equalizer channel within the frozen outline.
+
+Run a2 repeats the first pass alone (DETAILED_ROUTE_END_ITERATION = 1, no
+antenna repair after it) on the same global route, so that the layout has
+wires for extraction, and continues to fill and GDS. Its layout is what
+the whole sign-off run judges.

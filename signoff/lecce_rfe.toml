@@ -81,6 +81,21 @@ driver = "BUFx4_ASAP7_75t_L"
 name = "fab_rst_n"
 driver = "BUFx4_ASAP7_75t_L"
 
+# scan ports in mode func, with 40% of their clock as the specification states
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.356]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.356]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 # shift mode: every port at 2.0 ns of the 5.0 ns clock, as the specification states
 [[timing.port]]
 name = "*"
