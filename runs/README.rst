@@ -54,6 +54,39 @@ of each run that decided something is listed below the table.
      - not read
      - not routed
      - 21,469 (53.3% with macros)
+   * - b1
+     - 29efbef
+     - clock tree
+     - 354.0 x 272.2
+     - 164,946
+     - +0.3
+     - 0 (``scan_out`` aside)
+     - -62.1
+     - not routed
+     - not routed
+     - 22,063
+   * - a1
+     - 3ed8b1f (p3)
+     - detailed route, stopped in its second pass
+     - 356.0 x 274.1
+     - 166,758
+     - +0.013 at global route
+     - 0 at global route
+     - +10.0 at global route
+     - 0
+     - 54,544 after the first pass
+     - 22,580
+   * - a2
+     - 3ed8b1f (p3)
+     - detailed route, one pass, GDS
+     - 356.0 x 274.1
+     - 166,758
+     - -41.2 (extracted)
+     - -0.397
+     - -12.5 at FF
+     - 0
+     - 8,521 after the second pass
+     - 22,580
 
 Records
 -------
@@ -64,3 +97,9 @@ Records
   static IR analysis, the supply connection of repair buffers.
 * ``p3_scan_flops.rst``: the committed flow with scan flip-flops; setup met
   after placement, and the checks of the placed database.
+* ``a1_first_route.rst``: the clock tree with the SRAMs on the register
+  tree, global routing, the detailed router's first passes, and the whole
+  sign-off run on the layout of run a2.
+* ``b1_frozen_rtl.rst``: the frozen RTL with inferred clock gates, the 52%
+  outline and stitched chains, through the clock tree; the skew of a tree
+  with gated branches.

@@ -88,7 +88,73 @@ while the south-west corner and the die's edges stay empty. The next run
 lowers the target density so that cells spread into the free area, and
 widens the equalizer channel within the frozen outline.
 
-Run a2 repeats the first pass alone (DETAILED_ROUTE_END_ITERATION = 1, no
-antenna repair after it) on the same global route, so that the layout has
-wires for extraction, and continues to fill and GDS. Its layout is what
-the whole sign-off run judges.
+Run a2 routes the same global route again with DETAILED_ROUTE_END_ITERATION
+= 1, which stops the router after its second pass, and without antenna
+repair after it, so that the layout has wires for extraction. The second
+pass ran to the end this time (71 minutes) and left 8,521 violations, down
+from 54,544. Fill, the final database and the GDS follow, and that layout
+is what the whole sign-off run judges.
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6     M7
+   CutSpcTbl            0      0      0      0    127      0     27      0      0      0
+   EOL                  0    732      0    123      0     48      0      0      0      2
+   Metal Spacing      184    186      0    906      0     26      0      2      6      2
+   Recheck             17    572      0    464      0     56      0      0      0      0
+   Short                0    441      5    602      0     25      0      0      0      5
+   eolKeepOut           0   3378      0    371      0    207      0      3      0      4
+
+Whole sign-off run on run a2
+----------------------------
+
+``signoff run signoff/lecce_rfe.toml -D run=build/flow_a2 -j 8 --record``
+was run on commit 5874555 with the trial RTL and bench of that commit, and
+had not ended when this pass was landed: after 68 minutes the routing check was still tracing the layout's shapes, so routing, goals, faults, levels and the record had not reported, and ``runs/signoff.csv`` was not written. Every check that reported a failure is in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - lock, size, bench, design, coverage, equiv, placement, grid, crossings, mutants, parasitics, corners, macros, clocks, sdc, constrained, exceptions
+     - pass
+     - bench 13 of 13 items, mutants 2 of 2, coverage 3 of 3, crossings 6 of 6, clocks 16 of 16, sdc 21 of 21
+   * - structure
+     - fail
+     - scan ports unread and constant (a2 predates the stitch)
+   * - gatesim
+     - fail, 9 of 18
+     - final netlist fails from the second start state, first bus read
+   * - power, ir
+     - could not run
+     - the workload fails on the final netlist
+   * - slack
+     - fail, 29 of 36
+     - setup -41.2 ps at SS (27 endpoints), hold -12.5 ps at FF (97), -9.4 ps at SS (6)
+   * - electrical
+     - fail, 7 of 13
+     - 1,418 pins over the slew limit at SS (worst 1.12 ns)
+   * - lvs
+     - fail, 6 of 7
+     - 307 shorts, VDD to VSS among them
+   * - drc
+     - fail, 3 of 14
+     - 11 rules beyond the stock markers, M6.W.2 (610) the largest
+   * - rtl
+     - fail, 4 of 6
+     - 3,956 registers and 536 macro inputs differ in the random runs
+   * - antenna, frozen, rebuilt
+     - N/A
+     - the kit has no antenna rules; nothing frozen; no rebuilt view
+   * - routing, goals, faults, levels, record
+     - not reported
+     - the routing check was still running when the pass was landed
+
+Gate-level simulation of the final netlist fails in every run from the
+second start state, at the first bus read: the slave answers OKAY after no
+wait cycle at fabric cycle 15. The synthesized netlist passes from both
+start states, so the cause lies in what the layout flow changed (scan
+swap, buffers, tree). It was not found in this session. The power and IR
+checks run the workload on the same netlist and could not start.
