@@ -33,7 +33,7 @@ OWN_CHECKS = check-floorplan check-floorplan-bad check-clock-final check-clock-b
 
 signoff: finish
 	mkdir -p $(SIGNOFF_OUT)
-	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D run=$(RFE_FLOW_WORK) -j 8 --out $(SIGNOFF_OUT) \
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D run=$(RFE_FLOW_WORK) -j 8 --record --out $(SIGNOFF_OUT) \
 	  2>&1 | tee $(SIGNOFF_OUT).log; echo $$? > $(SIGNOFF_OUT).status
 	scripts/own_checks.sh $(SIGNOFF_OUT) $(OWN_CHECKS)
 

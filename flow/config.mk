@@ -60,7 +60,14 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export LAYER_PARASITICS_FILE  = $(RFE_FLOW)/setrc.tcl
-export PLACE_DENSITY          = 0.60
+# Run a1's detailed router left most of its violations on M2 (end of line,
+# spacing, shorts) in areas that the placer had packed to its target of 60%
+# while the south-west stayed empty. A lower target spreads the cells over the
+# free area (about 30% of it is cells), and one site of padding on each side
+# leaves room for pin access between neighbours.
+export PLACE_DENSITY          = 0.45
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(RFE_FLOW)/connect_supplies.tcl
@@ -71,7 +78,12 @@ export POST_DETAIL_PLACE_TCL  = $(RFE_FLOW)/post_detail_place.tcl
 # The tree is built in BUFx12 on M4 to M7 from the north edge. Timing repair
 # waits for the SRAM pins to join the tree and for the port budgets to follow
 # it, in the post-tree hook.
+# With the inferred clock gates the stock tree spread its insertion delay from
+# 312 to 626 ps (run b1), because gated branches have more levels than free
+# ones; -balance_levels evens the levels across the gates.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -buf_list BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(RFE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(RFE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -79,6 +91,19 @@ export RFE_FLOW_SDC           = $(RFE_CONSTRAINTS)/lecce_rfe_flow.sdc
 
 # routing and finishing
 export SKIP_REPORT_METRICS = 1
+
+# The router's passes after the first take 10 to 70 minutes at this size, so
+# this pass bounds it at four (iterations 0 to 3) and leaves what remains to the
+# sign-off decks; antennas are repaired after global routing only, since each
+# repair after detailed routing runs the router again.
+export DETAILED_ROUTE_END_ITERATION ?= 3
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+
+# The static drop is the sign-off command's, with the stated macro powers and
+# the bump feed points; the flow's own analysis of the whole grid took most of
+# the final report's time.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # The kit ships the SRAMs as abstracts only, so they stay empty cells in the GDS.
 export GDS_ALLOW_EMPTY = fakeram7_.*

@@ -43,8 +43,11 @@ add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -of
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 
-# Default via arrays above M5 break the V6, V7 and V8 spacing rules, hence the cut pitches.
-add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Default via arrays above M5 break the V6, V7 and V8 spacing rules, hence the
+# cut pitches. The stack from M5 to M8 leaves an M6 pad as tall as the cut
+# array, and the deck allows M6 at most 640 nm tall (rule M6.W.2; run a2 had
+# 610 of them under the 1.6 um M8 straps), so the array keeps to five rows.
+add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 5
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grids: M5 straps centred on the macro, crossing its M4 supply bars over
@@ -62,5 +65,5 @@ foreach master {fakeram7_2048x39 fakeram7_256x256} {
   add_pdn_stripe -grid grid_$master -layer M5 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset $offset -snap_to_grid
   add_pdn_connect -grid grid_$master -layers {M4 M5}
-  add_pdn_connect -grid grid_$master -layers {M5 M8} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid grid_$master -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 5
 }
