@@ -78,12 +78,7 @@ export POST_DETAIL_PLACE_TCL  = $(RFE_FLOW)/post_detail_place.tcl
 # The tree is built in BUFx12 on M4 to M7 from the north edge. Timing repair
 # waits for the SRAM pins to join the tree and for the port budgets to follow
 # it, in the post-tree hook.
-# With the inferred clock gates the stock tree spread its insertion delay from
-# 312 to 626 ps (run b1), because gated branches have more levels than free
-# ones; -balance_levels evens the levels across the gates.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
-                                -buf_list BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(RFE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(RFE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,51 +1,7 @@
 global rfe_macro_clocks
 set block [ord::get_db_block]
 
-# leaf nets of the tree below a net: nets that drive register clock pins
-proc rfe_leaf_nets {net} {
-  set leaves {}
-  set pending [list $net]
-  set seen {}
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending current]
-    if {[dict exists $seen [$current getName]]} {
-      continue
-    }
-    dict set seen [$current getName] 1
-    set sinks 0
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-        foreach out [[$iterm getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend pending [$out getNet]
-          }
-        }
-      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-        incr sinks
-      }
-    }
-    if {$sinks > 0} {
-      lappend leaves $current
-    }
-  }
-  return $leaves
-}
-
-proc rfe_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
+source [file join $::env(RFE_FLOW) cts_gates.tcl]
 
 # Each SRAM gets a clock buffer of its own, driven from the nearest net that
 # feeds register leaf buffers and placed halfway to the SRAM's clock pin. The
@@ -111,6 +67,10 @@ foreach entry $rfe_macro_clocks {
   utl::info FLW 954 [format "%s clocked from %s, whose driver is %.1f um away" $inst_name \
     [$feed getName] [expr {$best_distance / double($units)}]]
 }
+
+source [file join $::env(RFE_FLOW) cts_balance.tcl]
+source $::env(LAYER_PARASITICS_FILE)
+rfe_balance_gates 15 40
 
 # buffers added here come without supply connections
 global_connect
