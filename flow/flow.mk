@@ -24,7 +24,7 @@ RFE_CHECK_FLOORPLAN = openroad -python -exit $(RFE_ROOT)/scripts/check_floorplan
   --floorplan $(RFE_RESULTS)/2_1_floorplan.odb --config $(RFE_ROOT)/flow/config.mk
 
 .PHONY: synth floorplan place cts grt route finish flow-clean-synth flow-clean-floorplan flow-clean-place
-.PHONY: place-report ir-drop layout-image check-floorplan check-floorplan-bad
+.PHONY: place-report ir-drop layout-image layout-picture check-floorplan check-floorplan-bad
 
 synth floorplan place cts grt route finish: $(RFE_RESULTS)/1_2_yosys.sdc
 	@mkdir -p $(RFE_FLOW_WORK)
@@ -53,6 +53,11 @@ ir-drop: place
 layout-image: place
 	QT_QPA_PLATFORM=offscreen $(RFE_ORFS) run RUN_SCRIPT=$(RFE_ROOT)/flow/layout_image.tcl \
 	  RUN_LOG_NAME_STEM=3_layout_image
+
+# the README's picture of the routed layout
+layout-picture: finish
+	QT_QPA_PLATFORM=offscreen $(RFE_ORFS) run RUN_SCRIPT=$(RFE_ROOT)/flow/layout_picture.tcl \
+	  RUN_LOG_NAME_STEM=6_layout_picture
 
 check-floorplan: place
 	$(RFE_CHECK_FLOORPLAN) --placed $(RFE_RESULTS)/3_place.odb

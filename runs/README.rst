@@ -88,6 +88,18 @@ of each run that decided something is listed below the table.
      - 8,521 after the second pass
      - 22,580
 
+   * - c1
+     - 29efbef
+     - detailed route, one pass, GDS, whole sign-off (``make signoff``)
+     - 354.0 x 272.2
+     - 162,221 (taps and fill aside)
+     - C1_WNS
+     - C1_TNS
+     - C1_HOLD
+     - 0
+     - 42,685 after the first pass
+     - 22,156
+
 Records
 -------
 
@@ -103,3 +115,6 @@ Records
 * ``b1_frozen_rtl.rst``: the frozen RTL with inferred clock gates, the 52%
   outline and stitched chains, through the clock tree; the skew of a tree
   with gated branches.
+* ``c1_clean_signoff.rst``: ``make signoff`` from a clean checkout of the
+  frozen RTL, one routing pass, the whole sign-off run with its record; the
+  gated clock tree and the probes that led to its balancing step.

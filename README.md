@@ -7,75 +7,79 @@ AHB-Lite register interface on its own clock, and a 256-bit downstream bus
 that passes through in two fixed stages. It is hardened flat on ASAP7 at
 1.125 GHz with ten SRAM macros, as the level and top module `lecce_rfe`.
 
-![layout of run a2, with detailed routing stopped after two passes](doc/images/layout.png)
+![layout of run c1 after one detailed-routing pass, M1 to M7 shown](doc/images/layout.png)
 
 ## Status
 
-The block is **not signed off**. Sign-off is the `signoff` command, and
-only SIGNOFF PASS counts. The RTL is frozen at commit 29efbef with its
-outline (see *RTL freeze* in the specification). The whole sign-off run of
-this pass, on run a2, had not ended when the pass was landed (the routing
-check was still tracing the layout after 68 minutes, so routing and the
-record had not reported). Of the 29 checks that reported, 17 passed and 3 did
-not apply, and each of the 9 that failed or could not run is in `signoff/pending` with its figure
-and cause.
+The block is **not signed off**. Sign-off is the `signoff` command, and only
+SIGNOFF PASS counts. The RTL is frozen at commit 29efbef with its outline (see
+*RTL freeze* in the specification).
 
-Layout figures come from run a2 (the trial RTL of run p3, commit 3ed8b1f,
-through placement, and the flow of commit 5874555 from the clock tree on,
-detailed routing stopped after two passes) unless another run is named.
-Function figures come from commits 29efbef and 9ec0b61 on the frozen RTL. Run records
-are in `runs/`.
+The figures below come from run c1 unless another run is named: `make signoff`
+in a clean checkout of commit 9d809ac, resumed after two stops with the router
+held to one pass (`runs/c1_clean_signoff.rst`). The whole sign-off run of c1 is
+recorded in `runs/signoff.csv`. Of its 33 checks, 16 passed and 3 did not
+apply; structure, gatesim, power and ir passed but for pending rows written
+for run a2, and each check that failed is now in `signoff/pending` with its
+figure and cause.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| core clock, slow corner (SS, 5% OCV, 27 ps) | 889 ps | -41.2 ps at SS in mode func, 27 of 41,481 endpoints (-0.40 ns in all), extracted; routing not converged | a2 sign-off run | -41.2 ps at SS in mode func, 27 of 41,481 endpoints (-0.40 ns in all), extracted; routing not converged_STATE |
-| hold at the fast corner (8 ps) | 0 ps | -12.5 ps at FF, 97 endpoints (SRAM address pins); -9.4 ps at SS (pass-through inputs) | a2 sign-off run | -12.5 ps at FF, 97 endpoints (SRAM address pins); -9.4 ps at SS (pass-through inputs)_STATE |
+| core clock, slow corner (SS, 5% OCV, 27 ps) | 889 ps | setup -149.4 ps at SS in mode func, 491 of 39,652 endpoints (-18.7 ns in all), extracted | c1 sign-off run | open |
+| hold, every corner | 0 ps | -139.0 ps at SS, -104.9 ps at FF, at scan inputs between differently gated branches | c1 sign-off run | open |
+| slew and capacitance | Liberty and SDC limits | 1,153 pins over 0.32 ns at SS (worst 1.249 ns), one pin over its capacitance limit | c1 sign-off run | open |
 | drain of four lines after a symbol's last sample | at most 18,000 cycles | 15,362 cycles | bench `workload`, frozen RTL | met |
-| bench runs on the RTL | all pass, at most 12 runs under 40 s | 12 runs (16 items) pass in 21.7 s | `signoff --only bench`, frozen RTL | met |
-| mutants caught | bars of the sign-off command | 28 of 30 (93%), control 20 of 20; two survivors shown unobservable at the ports | `signoff --only mutants` | met |
+| bench runs on the RTL | all pass, at most 12 runs under 40 s | 12 runs (16 items) pass | c1 sign-off run | met |
+| power on the sustained workload | figure only | 74.5 mW at TT (57.3 internal, 15.5 switching, 1.7 leakage), summed from `power/instances.tsv` | c1 sign-off run | computed |
+| gate-level simulation | every run on both netlists from four starts | passes on the synthesized and the final netlist | c1 sign-off run | met |
+| mutants caught | bars of the sign-off command | both items pass; two survivors shown unobservable at the ports | c1 sign-off run | met |
 | coverage of lines and branches | 90% | 98.3% and 98.1% | `signoff --only coverage`, frozen RTL | met |
-| size | limit file: 100,000 planned, 1.5 times allowed | 141,853 synthesized (frozen RTL); the size check passes | b1; a1 sign-off | met for the limit; about 2.8 times the 50,000 of the requirements |
-| starting utilization | 52% | 52.0% | b1, `make check-floorplan` | met |
+| size | limit file: 100,000 planned, 1.5 times allowed | 141,853 synthesized; the size check passes | c1 sign-off run | met for the limit; about 2.8 times the 50,000 of the requirements |
+| equivalence, crossings, structure | proved | equiv, crossings (6 of 6) and structure pass | c1 sign-off run | met |
+| starting utilization | 52% | 52.0% | c1, `make check-floorplan` | met |
 | outline | about 1.3:1 | 353.97 x 272.16 um core, 1.30:1, frozen | `flow/config.mk` | met |
-| SLVT share of cells | at most 32% | 10.8% after the clock tree | b1, counted on its clock-tree database | met |
-| pins by edge | as the specification | 856 signal pins on their edges | b1, `make check-floorplan` | met |
-| signal layers M1 to M7, power on M8 and M9 only | as stated | signals M2 to M7, no signal on M8 or M9 | b1, `make check-floorplan` | met |
-| core-domain skew | at most 80 ps | 79.5 ps without inferred gates (a1); 314 ps with 146 inferred gates (b1) | `make check-clock` | open |
-| detailed routing | no violation | 8,521 router violations after two passes (54,544 after one); 307 shorts at LVS | a1, a2 | open |
-| static IR drop per rail | at most 3% | not computed on a2, because the workload fails on its final netlist; 4.11% VDD and 4.71% VSS at placement (p3) | a2 sign-off run | not computed on a2, because the workload fails on its final netlist; 4.11% VDD and 4.71% VSS at placement (p3)_STATE |
-| scan | 15 + 1 chains, stitched by location, shift simulation | stitched in b1 (15 x 1,250, 1 x 93); shift simulation passed on a stitched copy of p3's placement | `make scan-shift` | open until run on a final netlist |
-| four-state reset simulation | no control output unknown after reset | passes on the synthesized netlist of the frozen RTL | `make reset-sim` | met |
-| clock gates | integrated clock gates | 5 hold gates and 141 inferred gates on ICG cells | b1 | met |
-
+| SLVT share of cells | at most 32% | 11.0% of 162,221 cells | c1, `make check-vt` | met |
+| pins by edge | as the specification | 856 signal pins on their edges | c1, `make check-floorplan` | met |
+| signal layers M1 to M7, power on M8 and M9 only | as stated | signals M2 to M7, no signal on M8 or M9 | c1, `make check-floorplan` | met |
+| core-domain skew | at most 80 ps | 264.0 ps (500.3 to 764.3 ps, extracted, SS); 121 ps in a probe of the new balancing step on the same placement | c1, `make check-clock-final` | open |
+| detailed routing | no violation | 42,685 router violations after one pass; 2,555 shorts at LVS | c1 sign-off run | open |
+| static IR drop per rail | at most 3% | 1.73% on VDD (12.1 mV) and 1.47% on VSS (10.3 mV) at the workload's power, with the stated macro powers and the bump feed points | c1 sign-off run | met |
+| DRC | no class of error beyond a stock block's | 18 rules beyond the stock markers on 202 of 1,008 windows, around the routing's leftovers; M6.W.2 gone | c1 sign-off run | open |
+| scan | 15 + 1 chains, stitched by location, shift simulation | 16 chains (18,846 flip-flops) shift in Icarus and twice in Verilator on the final netlist | c1, `make scan-shift` | met |
+| four-state reset simulation | no control output unknown after reset | passes on the final netlist | c1, `make reset-sim` | met |
+| clock gates | integrated clock gates | 5 hold gates and 141 inferred gates on ICG cells | c1 | met |
 
 ## What is closed and what is open
 
-Closed in this pass: the cases of the second plan reading (a tone link
-that waits for valid, bus accesses bounded at 32 fabric cycles), clock
-gates inferred in synthesis, scan chains stitched by location with a shift
-simulation, the four-state reset simulation, the clock tree with the SRAMs
-on the register tree, size under the limit, and the RTL freeze.
+Closed in this pass: a whole sign-off run on a layout of the frozen RTL;
+`make signoff` from a clean checkout; the scan shift simulation and the
+four-state reset simulation on the final netlist; gate-level simulation of
+the final netlist, which failed on run a2; the scan structure; the grid's M6
+pads within the width rule (M6.W.2 no longer occurs); the README picture made
+by `make layout-picture`.
 
-Open, each in `signoff/pending` or `tb/README.rst`:
+Open, each in `signoff/pending` with its figure:
 
-* Detailed routing does not converge: the router's first pass took 64
-  minutes and left 54,544 violations, mostly on M2, where the pin density
-  is highest in the equalizer channel between the coefficient memories
-  (`runs/a1_first_route.rst`). The next run lowers the placement density
-  and widens that channel within the frozen outline.
-* The sign-off run of this pass judged run a2, whose netlist is the trial
-  RTL placed before the scan stitch and the inferred clock gates existed,
-  so structure fails on the unstitched scan ports. Gate-level simulation of
-  its final netlist fails from one of the two start states, and power and
-  IR drop could not be computed for that reason.
-* Timing on a2's extracted layout misses setup by 41.2 ps and hold by
-  12.5 ps, and 1,418 pins break the slew limit, on routing that did not
-  converge.
-* Core-domain skew with the inferred clock gates is 314 ps (run b1), four
-  times the limit; the tree builder balances the 146 gated branches only
-  coarsely, and hold repair then needed 10,853 buffers.
-* `make signoff` has not yet been run from a clean checkout, and the scan
-  shift simulation has run only on a stitched copy of run p3's placement.
+* The clock tree. The tree builder balances the 146 gated branches coarsely,
+  so the core registers arrive over 264 ps (limit 80), port-register skew and
+  clock slew fail, and hold repair added 18,266 buffers and still left
+  -146.5 ps, mostly at scan inputs. The post-tree hook now balances the gates
+  itself (121 ps of spread in a probe on the same placement,
+  `runs/c1_clean_signoff.rst`); it has not yet run through the flow.
+* Timing: setup -149.4 ps at SS in mode func and hold -139.0 ps, on a layout
+  with one routing pass and no repair after global routing.
+* Routing: one pass of the detailed router (75 minutes, 42 GB) left 42,685
+  violations, most of them end-of-line and keep-out markers on M2, and LVS
+  finds 2,555 shorts. Lower placement density and cell padding reduced them
+  from run a1 but did not remove the M2 markers, whose cause is still to be
+  read from the router's report.
+* DRC: 18 rules beyond a stock block's, around the routing's leftovers, and
+  V6.S.1-2-3 13 times.
+* Slew: 1,153 pins over 0.32 ns at SS, the worst on a twiddle net with 114
+  loads that no repair buffered.
+* The `rtl` check finds 3,148 registers whose next states differ from the
+  RTL in its random runs, while equiv and gate-level simulation pass; not yet
+  diagnosed.
 * Size: 141,853 cells pass the limit file's check but are about 2.8 times
   the requirements' 50,000 (see *Size* in the specification).
 * Two surviving mutants are shown unobservable at the ports
