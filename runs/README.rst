@@ -93,9 +93,9 @@ of each run that decided something is listed below the table.
      - detailed route, one pass, GDS, whole sign-off (``make signoff``)
      - 354.0 x 272.2
      - 162,221 (taps and fill aside)
-     - C1_WNS
-     - C1_TNS
-     - C1_HOLD
+     - -149.4 (extracted)
+     - -18.7
+     - -104.9 at FF (-139.0 at SS)
      - 0
      - 42,685 after the first pass
      - 22,156

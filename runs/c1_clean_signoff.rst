@@ -183,8 +183,11 @@ power) fail on the pending item alone; the list now follows this run.
      - 3,148 of 17,772 registers and 536 macro inputs differ in the random
        runs; equiv and gatesim pass
    * - routing, goals, levels, faults, record
-     - ROUTING_ROW
-     - ROUTING_FIG
+     - not reported when this pass was landed
+     - after 87 minutes of tracing shapes, the routing check ran the
+       router's checker on tiles 17, 21 and 13 in sub-runs of 2 to 10
+       minutes each (4,572 markers in the first), and was still at it 140
+       minutes into the run; ``runs/signoff.csv`` is not written
 
 The own checks ran on the same final database beside the command, as
 ``make own-checks SIGNOFF_OUT=build/signoff/preview`` in the clean checkout,

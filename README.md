@@ -17,11 +17,13 @@ SIGNOFF PASS counts. The RTL is frozen at commit 29efbef with its outline (see
 
 The figures below come from run c1 unless another run is named: `make signoff`
 in a clean checkout of commit 9d809ac, resumed after two stops with the router
-held to one pass (`runs/c1_clean_signoff.rst`). The whole sign-off run of c1 is
-recorded in `runs/signoff.csv`. Of its 33 checks, 16 passed and 3 did not
-apply; structure, gatesim, power and ir passed but for pending rows written
-for run a2, and each check that failed is now in `signoff/pending` with its
-figure and cause.
+held to one pass (`runs/c1_clean_signoff.rst`). Its sign-off run had not ended
+when this pass was landed: after 140 minutes the routing check was still
+running the router's checker tile by tile, so routing, goals, levels, faults
+and the record had not reported, and `runs/signoff.csv` is not written. Of the
+29 checks that reported, 16 passed and 3 did not apply. Structure, gatesim,
+power and ir passed but for pending rows written for run a2, and every check
+that failed is now in `signoff/pending` with its figure and cause.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -51,8 +53,10 @@ figure and cause.
 
 ## What is closed and what is open
 
-Closed in this pass: a whole sign-off run on a layout of the frozen RTL;
-`make signoff` from a clean checkout; the scan shift simulation and the
+Closed in this pass: the sign-off command on a routed layout of the frozen
+RTL, every check but routing and the record; `make signoff` from a clean
+checkout through GDS and the command (stopped twice and resumed, the router
+held to one pass); the scan shift simulation and the
 four-state reset simulation on the final netlist; gate-level simulation of
 the final netlist, which failed on run a2; the scan structure; the grid's M6
 pads within the width rule (M6.W.2 no longer occurs); the README picture made
@@ -63,11 +67,13 @@ Open, each in `signoff/pending` with its figure:
 * The clock tree. The tree builder balances the 146 gated branches coarsely,
   so the core registers arrive over 264 ps (limit 80), port-register skew and
   clock slew fail, and hold repair added 18,266 buffers and still left
-  -146.5 ps, mostly at scan inputs. The post-tree hook now balances the gates
+  -146.5 ps, its worst endpoints at scan inputs. The post-tree hook now balances the gates
   itself (121 ps of spread in a probe on the same placement,
   `runs/c1_clean_signoff.rst`); it has not yet run through the flow.
 * Timing: setup -149.4 ps at SS in mode func and hold -139.0 ps, on a layout
   with one routing pass and no repair after global routing.
+* The record: the sign-off run's routing check had not ended when this pass
+  was landed, so `runs/signoff.csv` is not written.
 * Routing: one pass of the detailed router (75 minutes, 42 GB) left 42,685
   violations, most of them end-of-line and keep-out markers on M2, and LVS
   finds 2,555 shorts. Lower placement density and cell padding reduced them
@@ -126,6 +132,7 @@ as installed under `$FLOW_HOME` and `$PDK_ROOT`.
 | `make check-floorplan`, `check-clock-final`, `check-vt` | utilization, outline, pin sides, layers, core-domain skew, SLVT share |
 | `make scan-shift`, `make reset-sim` | the scan shift simulation and the four-state reset simulation |
 | `make place-report`, `make ir-drop`, `make layout-image` | reports of the placed design |
+| `make layout-picture` | the picture at the top of this file, from the final database |
 
 `build/` is a link to a folder outside the checkout, made by hand, so a
 clean checkout starts empty.
