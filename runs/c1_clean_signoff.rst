@@ -157,8 +157,8 @@ power) fail on the pending item alone; the list now follows this run.
        four starts, where run a2's final netlist failed
    * - power
      - computed, but for the stale pending row
-     - 74.5 mW at TT on the sustained workload (57.3 internal, 15.5
-       switching, 1.7 leakage), summed from ``power/instances.tsv``
+     - 116.5 mW at TT on the sustained workload, 74.5 mW of it in standard
+       cells (57.3 internal, 15.5 switching, 1.7 leakage)
    * - slack
      - open, 29 of 36
      - setup -149.4 ps at SS in mode func (491 endpoints); hold -139.0 ps
@@ -182,17 +182,24 @@ power) fail on the pending item alone; the list now follows this run.
      - open, 4 of 6
      - 3,148 of 17,772 registers and 536 macro inputs differ in the random
        runs; equiv and gatesim pass
-   * - routing, goals, levels, faults, record
-     - not reported when this pass was landed
-     - after 87 minutes of tracing shapes, the routing check ran the
-       router's checker on tiles 17, 21 and 13 in sub-runs of 2 to 10
-       minutes each (4,572 markers in the first), and was still at it 140
-       minutes into the run; ``runs/signoff.csv`` is not written
+   * - routing
+     - fail, 4 of 41
+     - 29,508 router violations in the command's own check of the layout;
+       37 of its 41 items fail, corner spacing on M2 first
+   * - goals; levels, faults, record
+     - pass; not applicable
+     - 14 figures written to ``runs/signoff.csv``: setup -0.149 ns, hold
+       -0.139 ns, power 116.5 mW, 1,313,803 um of wire, 141,843 synthesized
+       cells
+
+The run ended ``SIGNOFF FAIL`` after 159 minutes: 17 checks passed and 6
+did not apply. Power is 116.5 mW with the stated macro powers; the standard
+cells' share is 74.5 mW, summed from ``power/instances.tsv``.
 
 The own checks ran on the same final database beside the command, as
 ``make own-checks SIGNOFF_OUT=build/signoff/preview`` in the clean checkout,
-because those that ``make signoff`` runs after the command would have ended
-after this pass was landed:
+because those that ``make signoff`` runs after the command had not ended when
+this pass was landed:
 
 .. list-table::
    :header-rows: 1

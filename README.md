@@ -17,13 +17,13 @@ SIGNOFF PASS counts. The RTL is frozen at commit 29efbef with its outline (see
 
 The figures below come from run c1 unless another run is named: `make signoff`
 in a clean checkout of commit 9d809ac, resumed after two stops with the router
-held to one pass (`runs/c1_clean_signoff.rst`). Its sign-off run had not ended
-when this pass was landed: after 140 minutes the routing check was still
-running the router's checker tile by tile, so routing, goals, levels, faults
-and the record had not reported, and `runs/signoff.csv` is not written. Of the
-29 checks that reported, 16 passed and 3 did not apply. Structure, gatesim,
-power and ir passed but for pending rows written for run a2, and every check
-that failed is now in `signoff/pending` with its figure and cause.
+held to one pass (`runs/c1_clean_signoff.rst`). Its whole sign-off run is recorded in `runs/signoff.csv`. It ends SIGNOFF FAIL:
+17 checks passed and 6 did not apply. Structure, gatesim, power and ir failed
+only on pending rows written for run a2 (the list now follows c1), and
+routing, clocks, slack, electrical, lvs, drc and rtl fail, each in
+`signoff/pending` with its figure and cause. The own checks that `make
+signoff` runs after the command ran beside it on the same database (see the
+run record), since the stop of this pass ended those after it.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -32,7 +32,7 @@ that failed is now in `signoff/pending` with its figure and cause.
 | slew and capacitance | Liberty and SDC limits | 1,153 pins over 0.32 ns at SS (worst 1.249 ns), one pin over its capacitance limit | c1 sign-off run | open |
 | drain of four lines after a symbol's last sample | at most 18,000 cycles | 15,362 cycles | bench `workload`, frozen RTL | met |
 | bench runs on the RTL | all pass, at most 12 runs under 40 s | 12 runs (16 items) pass | c1 sign-off run | met |
-| power on the sustained workload | figure only | 74.5 mW at TT (57.3 internal, 15.5 switching, 1.7 leakage), summed from `power/instances.tsv` | c1 sign-off run | computed |
+| power on the sustained workload | figure only | 116.5 mW at TT with the stated macro powers (standard cells 74.5 mW: 57.3 internal, 15.5 switching, 1.7 leakage) | c1 sign-off run | computed |
 | gate-level simulation | every run on both netlists from four starts | passes on the synthesized and the final netlist | c1 sign-off run | met |
 | mutants caught | bars of the sign-off command | both items pass; two survivors shown unobservable at the ports | c1 sign-off run | met |
 | coverage of lines and branches | 90% | 98.3% and 98.1% | `signoff --only coverage`, frozen RTL | met |
@@ -44,7 +44,7 @@ that failed is now in `signoff/pending` with its figure and cause.
 | pins by edge | as the specification | 856 signal pins on their edges | c1, `make check-floorplan` | met |
 | signal layers M1 to M7, power on M8 and M9 only | as stated | signals M2 to M7, no signal on M8 or M9 | c1, `make check-floorplan` | met |
 | core-domain skew | at most 80 ps | 264.0 ps (500.3 to 764.3 ps, extracted, SS); 121 ps in a probe of the new balancing step on the same placement | c1, `make check-clock-final` | open |
-| detailed routing | no violation | 42,685 router violations after one pass; 2,555 shorts at LVS | c1 sign-off run | open |
+| detailed routing | no violation | 42,685 router violations after one pass, 29,508 in the sign-off command's own check; 2,555 shorts at LVS | c1 sign-off run | open |
 | static IR drop per rail | at most 3% | 1.73% on VDD (12.1 mV) and 1.47% on VSS (10.3 mV) at the workload's power, with the stated macro powers and the bump feed points | c1 sign-off run | met |
 | DRC | no class of error beyond a stock block's | 18 rules beyond the stock markers on 202 of 1,008 windows, around the routing's leftovers; M6.W.2 gone | c1 sign-off run | open |
 | scan | 15 + 1 chains, stitched by location, shift simulation | 16 chains (18,846 flip-flops) shift in Icarus and twice in Verilator on the final netlist | c1, `make scan-shift` | met |
@@ -53,8 +53,8 @@ that failed is now in `signoff/pending` with its figure and cause.
 
 ## What is closed and what is open
 
-Closed in this pass: the sign-off command on a routed layout of the frozen
-RTL, every check but routing and the record; `make signoff` from a clean
+Closed in this pass: a whole sign-off run on a routed layout of the frozen
+RTL, recorded in `runs/signoff.csv`; `make signoff` from a clean
 checkout through GDS and the command (stopped twice and resumed, the router
 held to one pass); the scan shift simulation and the
 four-state reset simulation on the final netlist; gate-level simulation of
@@ -72,8 +72,6 @@ Open, each in `signoff/pending` with its figure:
   `runs/c1_clean_signoff.rst`); it has not yet run through the flow.
 * Timing: setup -149.4 ps at SS in mode func and hold -139.0 ps, on a layout
   with one routing pass and no repair after global routing.
-* The record: the sign-off run's routing check had not ended when this pass
-  was landed, so `runs/signoff.csv` is not written.
 * Routing: one pass of the detailed router (75 minutes, 42 GB) left 42,685
   violations, most of them end-of-line and keep-out markers on M2, and LVS
   finds 2,555 shorts. Lower placement density and cell padding reduced them
