@@ -29,7 +29,7 @@ early: place
 # summary gives each result.
 SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS = check-floorplan check-floorplan-bad check-clock-final check-clock-bad check-vt check-vt-bad \
-  reset-sim reset-sim-bad scan-shift scan-shift-bad
+  reset-sim reset-sim-bad scan-shift scan-shift-bad check-views check-views-bad
 
 signoff: finish
 	mkdir -p $(SIGNOFF_OUT)
@@ -51,3 +51,4 @@ ci-flow: place check-place early check-floorplan check-floorplan-bad scan-stitch
 include flow/flow.mk
 include flow/checks.mk
 include flow/scan.mk
+include flow/views.mk
