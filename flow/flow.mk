@@ -15,6 +15,13 @@ RFE_LOGS       = $(RFE_FLOW_WORK)/logs/asap7/lecce_rfe/base
 # DFFHQx4 has no scan twin, so the flops map to DFFHQN, which swap to SDFH later.
 RFE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# After run c1's first routing pass, each instance of these masters lay under
+# 0.25 to 1.7 M2 markers, against 0.02 to 0.05 for NAND2, XNOR2 or AND2, so
+# synthesis and repair leave them out.
+RFE_DONT_USE += AO221x*_ASAP7* AO222x*_ASAP7* AO32x*_ASAP7* AO33x*_ASAP7* \
+  OA211x*_ASAP7* OA22x*_ASAP7* OA222x*_ASAP7* OA33x*_ASAP7* \
+  OR4x*_ASAP7* OR5x*_ASAP7* AND4x*_ASAP7* AND5x*_ASAP7*
+
 RFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(RFE_ROOT)/flow/config.mk WORK_HOME=$(RFE_FLOW_WORK) \
   RFE_ROOT=$(RFE_ROOT) RFE_FLOW_WORK=$(RFE_FLOW_WORK) RFE_VERILOG="$(RFE_VERILOG)" \

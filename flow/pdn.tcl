@@ -34,7 +34,10 @@ set band_pairs [expr {int(([$core dy] / $dbu - $band_bottom - 8.6) / 10.0) + 1}]
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Each M5 strap lands on every rail of its net through M3 and M4 pads as wide
+# as the strap. At 0.216 um, a quarter of run c1's M2 markers and half of its M3
+# markers stood at the straps, so they keep the kit's 0.12 um.
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 5.9 -pitch 15.0 -offset $south_offset \
   -number_of_straps $south_pairs
 add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 \
