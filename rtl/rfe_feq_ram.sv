@@ -37,18 +37,32 @@ module rfe_feq_ram (
                      | ({8{eq_wr_en}} & eq_wr_addr)
                      | ({8{bus_en}} & bus_addr);
 
+  // bus write staging
+  // The register file sets the lane and word of an access at least one cycle
+  // before it raises the write, and holds them until the access ends, so the
+  // merge takes copies made here a cycle ahead. The shared bus registers then
+  // reach the four memories through one flop each rather than through the
+  // lane merge.
+  logic [7:0]  lane_select;
+  logic [31:0] lane_word;
+
+  always_ff @(posedge clk) begin
+    lane_select <= 8'b1 << bus_lane;
+    lane_word   <= bus_wdata;
+  end
+
   // bus lane merge
   // Each lane is selected with a constant slice. An indexed part-select
   // write becomes a shift with a negative offset when Yosys reads it, and
   // the netlist written from that loses the lane in Verilator.
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      merged[32 * l +: 32] = (bus_lane == 3'(l)) ? bus_wdata : rd_data[32 * l +: 32];
+      merged[32 * l +: 32] = lane_select[l] ? lane_word : rd_data[32 * l +: 32];
     end
   end
 
   assign ram_write_data = eq_wr_en ? eq_wr_data
-                        : bus_fill ? {8{bus_wdata}}
+                        : bus_fill ? {8{lane_word}}
                         : merged;
 
   fakeram7_256x256 u_ram (
@@ -84,6 +98,7 @@ module rfe_feq_ram (
     if (rst_n) begin
       assert (!((eq_rd_en | eq_wr_en) & bus_en));
       assert (!(eq_rd_en & eq_wr_en));
+      assert (!(bus_en & bus_we) || (lane_word == bus_wdata && lane_select == 8'b1 << bus_lane));
     end
   end
 
