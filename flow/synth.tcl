@@ -8,4 +8,17 @@ proc dfflibmap {args} {
   yosys dfflibmap {*}$args
 }
 
+# Register arrays are mapped to flip-flops word by word before the memory
+# passes, which would otherwise join neighbouring words, drop constant bit
+# columns and move the twiddle table's address register behind the table. A
+# flop named after one bit of an array then holds another, and the netlist no
+# longer lines up with the RTL register by register. FSM extraction stays off
+# for the same reason, since it recodes a state register under its own name.
+proc synth {args} {
+  yosys proc
+  yosys memory_collect
+  yosys memory_map
+  yosys synth -nofsm {*}$args
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl
