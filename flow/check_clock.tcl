@@ -6,6 +6,10 @@ read_db $odb
 read_sdc $::env(RFE_CHECK_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 
+# Estimated before the clocks were propagated, run r1's tree read 184 ps of
+# skew and a mean 177 ps early, against 135 ps once propagated, which is the
+# state the tree was built and balanced in. The estimate comes after.
+set_propagated_clock [all_clocks]
 set spef $::env(RFE_CHECK_SPEF)
 if {$spef ne ""} {
   read_spef $spef
@@ -14,7 +18,6 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-set_propagated_clock [all_clocks]
 
 set findings 0
 proc finding {what} {
