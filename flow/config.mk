@@ -87,11 +87,11 @@ export RFE_FLOW_SDC           = $(RFE_CONSTRAINTS)/lecce_rfe_flow.sdc
 # routing and finishing
 export SKIP_REPORT_METRICS = 1
 
-# The router's passes after the first take 10 to 70 minutes at this size, so
-# this pass bounds it at four (iterations 0 to 3) and leaves what remains to the
-# sign-off decks; antennas are repaired after global routing only, since each
-# repair after detailed routing runs the router again.
-export DETAILED_ROUTE_END_ITERATION ?= 3
+# The router is bounded at 16 passes (iterations 0 to 15), which leaves the
+# passes that normally clear its last markers; antennas are repaired after
+# global routing only, since each repair after detailed routing runs the
+# router again.
+export DETAILED_ROUTE_END_ITERATION ?= 15
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 
 # The static drop is the sign-off command's, with the stated macro powers and
