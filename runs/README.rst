@@ -99,6 +99,17 @@ of each run that decided something is listed below the table.
      - 0
      - 42,685 after the first pass
      - 22,156
+   * - r1
+     - 9181339
+     - detailed route, first pass (no sign-off run)
+     - 354.0 x 272.2
+     - 139,308 at placement (taps aside)
+     - +1.4 (global-route parasitics)
+     - 0
+     - met with 10 ps margin at FF (estimated)
+     - 0
+     - 33,687 after the first pass
+     - 20,146 at placement
 
 Records
 -------
@@ -118,3 +129,7 @@ Records
 * ``c1_clean_signoff.rst``: ``make signoff`` from a clean checkout of the
   frozen RTL, one routing pass, the whole sign-off run with its record; the
   gated clock tree and the probes that led to its balancing step.
+* ``c1_route_markers.rst``: the router's markers of run c1 binned by type,
+  place and master; the masters and grid pads behind them.
+* ``r1_tree_and_routing.rst``: the fixes of run c1 through the clock tree,
+  global routing and the router's first pass; stage times.

@@ -13,79 +13,82 @@ that passes through in two fixed stages. It is hardened flat on ASAP7 at
 
 The block is **not signed off**. Sign-off is the `signoff` command, and only
 SIGNOFF PASS counts. The RTL is frozen at commit 29efbef with its outline (see
-*RTL freeze* in the specification).
+*RTL freeze* in the specification); commit 9181339 stages the coefficient
+memories' bus lane and word in their wrappers, for the reason its message
+gives, with no change of latency.
 
-The figures below come from run c1 unless another run is named: `make signoff`
-in a clean checkout of commit 9d809ac, resumed after two stops with the router
-held to one pass (`runs/c1_clean_signoff.rst`). Its whole sign-off run is recorded in `runs/signoff.csv`. It ends SIGNOFF FAIL:
-17 checks passed and 6 did not apply. Structure, gatesim, power and ir failed
-only on pending rows written for run a2 (the list now follows c1), and
-routing, clocks, slack, electrical, lvs, drc and rtl fail, each in
-`signoff/pending` with its figure and cause. The own checks that `make
-signoff` runs after the command ran beside it on the same database (see the
-run record), since the stop of this pass ended those after it.
+The sign-off figures below come from run c1, the last whole sign-off run:
+`make signoff` in a clean checkout of commit 9d809ac, resumed after two
+stops with the router held to one pass (`runs/c1_clean_signoff.rst`),
+recorded in `runs/signoff.csv` at commit 8297770. It ends SIGNOFF FAIL with
+17 checks passed and 6 not applying. Run r1 (`runs/r1_tree_and_routing.rst`)
+is the flow of commit e218ff6 with the fixes that c1's reports called for;
+it has reached detailed routing and has no sign-off run yet, so its figures
+are the flow's own estimates and are marked as such.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| core clock, slow corner (SS, 5% OCV, 27 ps) | 889 ps | setup -149.4 ps at SS in mode func, 491 of 39,652 endpoints (-18.7 ns in all), extracted | c1 sign-off run | open |
-| hold, every corner | 0 ps | -139.0 ps at SS, -104.9 ps at FF, at scan inputs between differently gated branches | c1 sign-off run | open |
-| slew and capacitance | Liberty and SDC limits | 1,153 pins over 0.32 ns at SS (worst 1.249 ns), one pin over its capacitance limit | c1 sign-off run | open |
-| drain of four lines after a symbol's last sample | at most 18,000 cycles | 15,362 cycles | bench `workload`, frozen RTL | met |
-| bench runs on the RTL | all pass, at most 12 runs under 40 s | 12 runs (16 items) pass | c1 sign-off run | met |
-| power on the sustained workload | figure only | 116.5 mW at TT with the stated macro powers (standard cells 74.5 mW: 57.3 internal, 15.5 switching, 1.7 leakage) | c1 sign-off run | computed |
+| core clock, slow corner (SS, 5% OCV, 27 ps) | 889 ps | c1: setup -149.4 ps at SS in mode func, 491 of 39,652 endpoints, extracted. r1: +1.4 ps after repair at global routing, estimated | c1 sign-off run; r1 flow | open |
+| hold, every corner | 0 ps | c1: -139.0 ps at SS, -104.9 ps at FF, at scan inputs. r1: met with the 10 ps margin after repair at global routing, 7,965 hold buffers (c1: 18,266), estimated | c1 sign-off run; r1 flow | open |
+| slew and capacitance | Liberty and SDC limits | c1: 1,153 pins over 0.32 ns at SS (worst 1.249 ns), one pin over its capacitance limit. r1 at placement: 42 pins over 320 ps, nearly all on scan nets stitched after repair | c1 sign-off run; r1 placement | open |
+| drain of four lines after a symbol's last sample | at most 18,000 cycles | 15,362 cycles | bench `workload` | met |
+| bench runs on the RTL | all pass, at most 12 runs under 40 s | 12 runs (16 items) pass | `signoff --only bench,mutants,coverage` at commit 9181339 | met |
+| power on the sustained workload | figure only | 116.5 mW at TT with the stated macro powers (standard cells 74.5 mW) | c1 sign-off run | computed |
 | gate-level simulation | every run on both netlists from four starts | passes on the synthesized and the final netlist | c1 sign-off run | met |
-| mutants caught | bars of the sign-off command | both items pass; two survivors shown unobservable at the ports | c1 sign-off run | met |
-| coverage of lines and branches | 90% | 98.3% and 98.1% | `signoff --only coverage`, frozen RTL | met |
-| size | limit file: 100,000 planned, 1.5 times allowed | 141,853 synthesized; the size check passes | c1 sign-off run | met for the limit; about 2.8 times the 50,000 of the requirements |
+| mutants caught | bars of the sign-off command | both items pass; two survivors shown unobservable at the ports | `signoff --only mutants` at commit 9181339 | met |
+| coverage of lines and branches | 90% | all three items pass | `signoff --only coverage` at commit 9181339 | met |
+| RTL against the netlist, register by register | the `rtl` check | passes on r1's placed database (59,231 compare points, 6 of them on random runs); c1 had 3,148 registers differing under RTL names of other bits | r1, `signoff --only rtl` | met on r1's placement |
+| size | limit file: 142,000 planned | c1: 141,853 synthesized, r1: 142,500; the size check passed on c1 | c1 sign-off run; r1 synthesis | met for the limit; about 2.8 times the 50,000 of the requirements |
 | equivalence, crossings, structure | proved | equiv, crossings (6 of 6) and structure pass | c1 sign-off run | met |
-| starting utilization | 52% | 52.0% | c1, `make check-floorplan` | met |
-| outline | about 1.3:1 | 353.97 x 272.16 um core, 1.30:1, frozen | `flow/config.mk` | met |
-| SLVT share of cells | at most 32% | 11.0% of 162,221 cells | c1, `make check-vt` | met |
+| starting utilization | 52% | c1: 52.0%, r1: 52.6% | `make check-floorplan`, place report | met |
+| outline | 358.29 x 276.48 um die (goal `die_area_um2`) | 358.29 x 276.48 um, 99,060 um2; core 353.97 x 272.16 um, 1.30:1 | `flow/config.mk` | met |
+| SLVT share of cells | at most 32% | c1: 11.0% of 162,221 cells; r1 at placement: 13.8% | `make check-vt`; r1 place report | met |
 | pins by edge | as the specification | 856 signal pins on their edges | c1, `make check-floorplan` | met |
 | signal layers M1 to M7, power on M8 and M9 only | as stated | signals M2 to M7, no signal on M8 or M9 | c1, `make check-floorplan` | met |
-| core-domain skew | at most 80 ps | 264.0 ps (500.3 to 764.3 ps, extracted, SS); 121 ps in a probe of the new balancing step on the same placement | c1, `make check-clock-final` | open |
-| detailed routing | no violation | 42,685 router violations after one pass, 29,508 in the sign-off command's own check; 2,555 shorts at LVS | c1 sign-off run | open |
-| static IR drop per rail | at most 3% | 1.73% on VDD (12.1 mV) and 1.47% on VSS (10.3 mV) at the workload's power, with the stated macro powers and the bump feed points | c1 sign-off run | met |
-| DRC | no class of error beyond a stock block's | 18 rules beyond the stock markers on 202 of 1,008 windows, around the routing's leftovers; M6.W.2 gone | c1 sign-off run | open |
-| scan | 15 + 1 chains, stitched by location, shift simulation | 16 chains (18,846 flip-flops) shift in Icarus and twice in Verilator on the final netlist | c1, `make scan-shift` | met |
-| four-state reset simulation | no control output unknown after reset | passes on the final netlist | c1, `make reset-sim` | met |
-| clock gates | integrated clock gates | 5 hold gates and 141 inferred gates on ICG cells | c1 | met |
+| core-domain skew | at most 80 ps | c1: 264.0 ps (500.3 to 764.3 ps, extracted, SS). r1 after the tree: 135.0 ps (636.7 to 771.7 ps, placement parasitics), the stock free net spreading 135 ps by itself | `make check-clock-final`; r1 `make check-clock` | open |
+| clock slew and port-register skew | 60 ps at TT; 44.5 ps | c1: 150.1 ps on 188 pins; 99.5 ps | c1 sign-off run | open |
+| detailed routing | no violation | c1: 42,685 router violations after one pass, 29,508 in the command's check, 2,555 shorts at LVS. r1: 33,687 after the first pass (M2 keep-out markers 14,781 to 8,580), 81 minutes and 41.5 GB on 8 threads | c1 sign-off run; r1 router | open |
+| static IR drop per rail | at most 3% | c1: 1.73% on VDD and 1.47% on VSS with 0.216 um M5 straps; not yet measured with r1's 0.12 um straps | c1 sign-off run | met on c1 |
+| DRC | no class of error beyond a stock block's | c1: 18 rules beyond the stock markers on 202 of 1,008 windows, around the routing's leftovers | c1 sign-off run | open |
+| scan | 15 + 1 chains, shift simulation | c1: 16 chains (18,846 flip-flops) shift on the final netlist; r1 restitches them after the tree by leaf net (SI links across leaf nets 11,390 to 2,117); the restitched chains of a probe database shift in Icarus and Verilator | `make scan-shift` | met on c1 |
+| four-state reset simulation | no control output unknown after reset | passes on c1's final netlist | `make reset-sim` | met |
+| hand-off views and their check | LEF, Liberty at SS and FF, netlist, SPEF, SDC; check seen to fail once | built from c1's final database; all 20 items of the check pass, and it fails on a spoiled LEF and Liberty | `make views check-views check-views-bad` on c1 | built, release pending |
 
 ## What is closed and what is open
 
-Closed in this pass: a whole sign-off run on a routed layout of the frozen
-RTL, recorded in `runs/signoff.csv`; `make signoff` from a clean
-checkout through GDS and the command (stopped twice and resumed, the router
-held to one pass); the scan shift simulation and the
-four-state reset simulation on the final netlist; gate-level simulation of
-the final netlist, which failed on run a2; the scan structure; the grid's M6
-pads within the width rule (M6.W.2 no longer occurs); the README picture made
-by `make layout-picture`.
+Closed in this pass: the cause of the router's markers, read from run c1's
+report and binned by type, place and master (`runs/c1_route_markers.rst`),
+and the masters and grid pads behind most of them taken out; repair that
+now sees every driver's slew, which buffers the twiddle nets; the write
+path into the coefficient memories at its cause; register names kept
+through synthesis, so that the `rtl` check passes; SRAM clocks on branches
+of their own and the scan chains restitched after the tree, which cut hold
+repair from 18,266 buffers with -146.5 ps left to 7,965 buffers with hold
+met before routing; repair after global routing in the committed flow; the
+hand-off views and their own check (`make views check-views`), with
+integration notes in `doc/integration.rst`; the placement picture with the
+units coloured (`doc/images/placement_units.png`).
 
 Open, each in `signoff/pending` with its figure:
 
-* The clock tree. The tree builder balances the 146 gated branches coarsely,
-  so the core registers arrive over 264 ps (limit 80), port-register skew and
-  clock slew fail, and hold repair added 18,266 buffers and still left
-  -146.5 ps, its worst endpoints at scan inputs. The post-tree hook now balances the gates
-  itself (121 ps of spread in a probe on the same placement,
-  `runs/c1_clean_signoff.rst`); it has not yet run through the flow.
-* Timing: setup -149.4 ps at SS in mode func and hold -139.0 ps, on a layout
-  with one routing pass and no repair after global routing.
-* Routing: one pass of the detailed router (75 minutes, 42 GB) left 42,685
-  violations, most of them end-of-line and keep-out markers on M2, and LVS
-  finds 2,555 shorts. Lower placement density and cell padding reduced them
-  from run a1 but did not remove the M2 markers, whose cause is still to be
-  read from the router's report.
-* DRC: 18 rules beyond a stock block's, around the routing's leftovers, and
-  V6.S.1-2-3 13 times.
-* Slew: 1,153 pins over 0.32 ns at SS, the worst on a twiddle net with 114
-  loads that no repair buffered.
-* The `rtl` check finds 3,148 registers whose next states differ from the
-  RTL in its random runs, while equiv and gate-level simulation pass; not yet
-  diagnosed.
-* Size: 141,853 cells pass the limit file's check but are about 2.8 times
-  the requirements' 50,000 (see *Size* in the specification).
+* Routing: run r1's first router pass left 33,687 violations, a fifth fewer
+  than c1's, and its later passes had not ended when these figures were
+  taken. The pass peaks at 41.5 GB on 8 threads, and its memory does not
+  follow the markers, so the flow does not yet fit the machine without a
+  swap file.
+* The clock tree: 135 ps of skew after the tree in r1, since the stock
+  builder's free net and the large gated branches are not balanced; clock
+  slew and port-register skew are still c1's figures.
+* Timing, slew, DRC and LVS on a routed layout with these fixes, and the
+  static drop with the narrower M5 straps, wait for r1's routing and a
+  sign-off run.
+* A whole `make signoff` from a clean checkout with these settings has not
+  been run; at r1's stage times (about two hours to global routing, the
+  router at least 80 minutes for its first pass, the sign-off run about 160
+  minutes) it does not yet fit in five hours.
+* Release 1.0 waits for closure.
+* Size: 142,500 cells are about 2.8 times the requirements' 50,000 (see
+  *Size* in the specification).
 * Two surviving mutants are shown unobservable at the ports
   (`tb/README.rst`).
 
@@ -100,6 +103,7 @@ Open, each in `signoff/pending` with its figure:
 | `tb/README.rst` | the testbench runs and the surviving mutants |
 | `model/README.rst` | the bit-exact reference model |
 | `scripts/scan/README.rst` | the scan chains and the shift simulation |
+| `doc/integration.rst` | what a chip needs to place, supply, clock, time and test the block, and the views |
 | `runs/README.rst` | the run table and the run records |
 
 ## Building and testing
@@ -131,6 +135,7 @@ as installed under `$FLOW_HOME` and `$PDK_ROOT`.
 | `make scan-shift`, `make reset-sim` | the scan shift simulation and the four-state reset simulation |
 | `make place-report`, `make ir-drop`, `make layout-image` | reports of the placed design |
 | `make layout-picture` | the picture at the top of this file, from the final database |
+| `make views`, `make check-views` | the hand-off views from the final database into `build/flow/views`, and their check |
 
 `build/` is a link to a folder outside the checkout, made by hand, so a
 clean checkout starts empty.
