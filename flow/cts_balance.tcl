@@ -449,3 +449,331 @@ proc rfe_delay_ahead {inst master index} {
   $delay_buffer setLocation $x $y
   $delay_buffer setPlacementStatus PLACED
 }
+
+# Leaf nets after the gates. The tree builder hangs some leaf buffers on an
+# H-tree tap 60 to 150 um away, which put their registers up to 80 ps after the
+# free mean in run r1, and it leaves a few registers on upper tree nets, a
+# stage early. A new feed's wire is taken at 0.3 ps/um, slow corner.
+set ::rfe_wire_slope 0.3
+set ::rfe_feed_reach 40.0
+set ::rfe_feed_loads 12
+
+# the port's net and the gated nets below it
+proc rfe_branch_roots {root_name} {
+  set roots {}
+  set pending [list [[ord::get_db_block] findNet $root_name]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending root]
+    lappend roots $root
+    foreach net [rfe_tree_nets $root] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]
+            && [[$iterm getMTerm] getName] eq "CLK"} {
+          set gated [[[$iterm getInst] findITerm GCLK] getNet]
+          if {$gated ne "NULL"} {
+            lappend pending $gated
+          }
+        }
+      }
+    }
+  }
+  return $roots
+}
+
+proc rfe_buffer_ahead {pin master name} {
+  set block [ord::get_db_block]
+  set feed [$pin getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [[$pin getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# the buffered tree net of a branch that brings a pin's registers nearest the target
+proc rfe_best_feed {feeds branch pin stage target below reach} {
+  set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  lassign [[$pin getInst] getLocation] x y
+  set best ""
+  set best_cost 0
+  set best_miss 0
+  dict for {name feed} $feeds {
+    lassign $feed net feed_branch arrival feed_x feed_y loads
+    if {$feed_branch != $branch || $net eq [$pin getNet] || $loads >= $::rfe_feed_loads || $name in $below} {
+      continue
+    }
+    set distance [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / $units}]
+    if {$distance > $reach} {
+      continue
+    }
+    set miss [expr {abs($arrival + $stage + $::rfe_wire_slope * $distance - $target)}]
+    set cost [expr {$miss + 0.1 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $name
+      set best_cost $cost
+      set best_miss $miss
+    }
+  }
+  return [list $best $best_miss]
+}
+
+proc rfe_drop_delay {pin} {
+  set net [$pin getNet]
+  set buffer [rfe_driver $net]
+  $pin disconnect
+  $pin connect [[$buffer findITerm A] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# Each gate and each leaf net is one unit, brought to the free registers'
+# mean: a late unit first loses delay buffers of this pass, or else takes its
+# clock from a nearer buffered net of the branch above (twice as far if none
+# is near), and an early one gets delay buffers ahead. Registers on an upper
+# net get a leaf buffer of their own. Each net takes one new load a round,
+# since gates piled on one upper net slow every register below it, and moves
+# stop after two rounds, so the last rounds only trim delays. A changed gate
+# leaves its branch for the next round.
+proc rfe_balance_leaves {root_name tolerance rounds} {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set target $::rfe_free_arrival
+  set count 0
+  set fed 0
+  set delayed 0
+  set dropped 0
+  set split 0
+
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+
+    # tree nets by branch, with their registers
+    set leaves {}
+    set feeds {}
+    set branch_of {}
+    set gates {}
+    set branch_registers {}
+    set branch 0
+    foreach root [rfe_branch_roots $root_name] {
+      incr branch
+      set gate [rfe_driver $root]
+      if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+        lappend gates [list $gate $branch]
+      }
+      dict set branch_registers $branch {}
+      foreach net [rfe_tree_nets $root] {
+        dict set branch_of [$net getName] $branch
+        set driver [rfe_driver $net]
+        if {$driver eq "NULL" || [string match clk*_macro_* [$driver getName]]} {
+          continue
+        }
+        # the builder's dummy loads, inverters with open outputs, count as no load
+        set registers {}
+        set others 0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set master [[$iterm getInst] getMaster]
+          if {![$master isBlock] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+          } elseif {![string match INV* [$master getName]] || [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+            incr others
+          }
+        }
+        set buffered [regexp {^(BUF|HB)} [[$driver getMaster] getName]]
+        set arrival [rfe_output_arrival $driver]
+        if {$buffered && $arrival ne "" && ![string match clkdly_* [$driver getName]]} {
+          lassign [$driver getLocation] x y
+          dict set feeds [$net getName] [list $net $branch $arrival $x $y [expr {[llength $registers] + $others}]]
+        }
+        if {[llength $registers] > 0} {
+          lappend leaves [list $net $driver $branch $registers $others $buffered]
+          dict lappend branch_registers $branch {*}[lrange $registers 0 3]
+        }
+      }
+    }
+
+    # units: gates, then leaf nets
+    set units {}
+    foreach entry $gates {
+      lassign $entry gate branch
+      set pin [$gate findITerm CLK]
+      set clock_net [[$pin getNet] getName]
+      if {[dict exists $branch_of $clock_net]} {
+        lappend units [list $gate $pin [lrange [dict get $branch_registers $branch] 0 39] $branch \
+          [dict get $branch_of $clock_net] {} 1]
+      }
+    }
+    foreach leaf $leaves {
+      lassign $leaf net driver branch registers others buffered
+      if {$buffered && $others == 0} {
+        set below [lmap below_net [rfe_tree_nets $net] {$below_net getName}]
+        lappend units [list $driver [$driver findITerm A] $registers $branch $branch $below 1]
+      } else {
+        lappend units [list $net NULL $registers $branch $branch {} 0]
+      }
+    }
+
+    set changes {}
+    set changed {}
+    set error_sum 0.0
+    set error_max 0.0
+    set worst ""
+    set unit_count 0
+    foreach unit $units {
+      lassign $unit inst pin registers branch feed_branch below movable
+      set arrival [rfe_mean_arrival [lrange $registers 0 39]]
+      if {$arrival eq ""} {
+        continue
+      }
+
+      # A leaf spread wide over its registers hands its late half to a
+      # second leaf buffer beside them, fed with the first.
+      if {$movable && $round < 3 && ![string match ICG* [[$inst getMaster] getName]] && [llength $registers] > 1} {
+        set arrivals {}
+        foreach iterm $registers {
+          lappend arrivals [list [rfe_pin_arrival $iterm] $iterm]
+        }
+        set arrivals [lsort -real -index 0 [lsearch -all -inline -not -index 0 $arrivals {}]]
+        set early_end [lindex $arrivals 0 0]
+        set late_end [lindex $arrivals end 0]
+        if {$late_end - $target > $tolerance && $late_end - $early_end > $tolerance} {
+          set middle [expr {($early_end + $late_end) / 2}]
+          set late_half {}
+          foreach entry $arrivals {
+            if {[lindex $entry 0] > $middle} {
+              lappend late_half [lindex $entry 1]
+            }
+          }
+          lappend changes [list spread $pin $late_half]
+          continue
+        }
+      }
+      set error [expr {$arrival - $target}]
+      set error_sum [expr {$error_sum + abs($error)}]
+      if {abs($error) > $error_max} {
+        set error_max [expr {abs($error)}]
+        set worst [expr {$pin eq "NULL" ? [$inst getName] : [[$pin getInst] getName]}]
+      }
+      incr unit_count
+      if {[dict exists $changed $feed_branch] || (abs($error) <= $tolerance && $movable)} {
+        continue
+      }
+      set steps [expr {min(6, int(round(abs($error) / $::rfe_delay_step)))}]
+      if {!$movable} {
+        if {$error < 0 || [regexp {^(BUF|HB)} [[[rfe_driver $inst] getMaster] getName]]} {
+          lappend changes [list split $inst $registers]
+        }
+        continue
+      }
+      set feed_driver [rfe_driver [$pin getNet]]
+      if {$error > 0 && $feed_driver ne "NULL" && [string match clkdly_leaf_* [$feed_driver getName]]} {
+        lappend changes [list drop $pin [expr {max(1, $steps)}]]
+      } elseif {$error > 0 && $round < 2} {
+        set input_arrival [rfe_pin_arrival $pin]
+        if {$input_arrival eq ""} {
+          continue
+        }
+        set stage [expr {$arrival - $input_arrival}]
+        lassign [rfe_best_feed $feeds $feed_branch $pin $stage $target $below $::rfe_feed_reach] best miss
+        if {$best eq "" || $miss >= $error / 2} {
+          lassign [rfe_best_feed $feeds $feed_branch $pin $stage $target $below [expr {2 * $::rfe_feed_reach}]] best miss
+        }
+        if {$best eq "" || $miss >= $error / 2} {
+          continue
+        }
+        lappend changes [list feed $pin [lindex [dict get $feeds $best] 0]]
+        dict set feeds $best [lreplace [dict get $feeds $best] 5 5 $::rfe_feed_loads]
+      } elseif {$error < 0 && $steps > 0} {
+        lappend changes [list delay $pin $steps]
+      } else {
+        continue
+      }
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set changed $branch 1
+      }
+    }
+    utl::info FLW 1000 [format "leaves round %d: %d units %.1f ps from %.1f ps on average, at worst %.1f ps (%s), %d changed" \
+      $round $unit_count [expr {$error_sum / max(1, $unit_count)}] $target $error_max $worst [llength $changes]]
+    if {[llength $changes] == 0} {
+      break
+    }
+
+    foreach change $changes {
+      lassign $change kind what detail
+      if {$kind eq "feed"} {
+        $what disconnect
+        $what connect $detail
+        incr fed
+      } elseif {$kind eq "drop"} {
+        for {set step 0} {$step < $detail} {incr step} {
+          set feed_driver [rfe_driver [$what getNet]]
+          if {$feed_driver eq "NULL" || ![string match clkdly_leaf_* [$feed_driver getName]]} {
+            break
+          }
+          rfe_drop_delay $what
+          incr dropped
+        }
+      } elseif {$kind eq "delay"} {
+        for {set step 0} {$step < $detail} {incr step} {
+          rfe_buffer_ahead $what $delay_master clkdly_leaf_[incr count]
+          incr delayed
+        }
+      } elseif {$kind eq "spread"} {
+        set x 0
+        set y 0
+        foreach iterm $detail {
+          lassign [[$iterm getInst] getLocation] register_x register_y
+          incr x $register_x
+          incr y $register_y
+        }
+        set buffer [odb::dbInst_create $block $leaf_master clkbuf_leaf_split_[incr count]]
+        set leaf_net [odb::dbNet_create $block clknet_leaf_split_$count]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect [$what getNet]
+        [$buffer findITerm Y] connect $leaf_net
+        foreach iterm $detail {
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+        $buffer setLocation [expr {$x / [llength $detail]}] [expr {$y / [llength $detail]}]
+        $buffer setPlacementStatus PLACED
+        incr split
+      } else {
+        set x 0
+        set y 0
+        foreach iterm $detail {
+          lassign [[$iterm getInst] getLocation] register_x register_y
+          incr x $register_x
+          incr y $register_y
+        }
+        set buffer [odb::dbInst_create $block $leaf_master clkbuf_leaf_split_[incr count]]
+        set leaf_net [odb::dbNet_create $block clknet_leaf_split_$count]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect $what
+        [$buffer findITerm Y] connect $leaf_net
+        foreach iterm [$what getITerms] {
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+              && ![string match ICG* [[[$iterm getInst] getMaster] getName]] && ![[[$iterm getInst] getMaster] isBlock]} {
+            $iterm disconnect
+            $iterm connect $leaf_net
+          }
+        }
+        $buffer setLocation [expr {$x / [llength $detail]}] [expr {$y / [llength $detail]}]
+        $buffer setPlacementStatus PLACED
+        incr split
+      }
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 1001 "$fed gates and leaf buffers fed nearer, $split leaf buffers and $delayed delay buffers added, $dropped dropped"
+}

@@ -8,6 +8,7 @@ rfe_hang_macros $rfe_macro_clocks
 source [file join $::env(RFE_FLOW) cts_balance.tcl]
 source $::env(LAYER_PARASITICS_FILE)
 rfe_balance_gates 15 40
+rfe_balance_leaves core_clk 15 5
 
 # SRAMs 30 ps ahead of the registers, which covers most of their 50 ps of hold
 foreach entry $rfe_macro_clocks {
