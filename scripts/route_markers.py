@@ -2,9 +2,9 @@
 """Bins the detailed router's markers of 5_route_drc.rpt.
 
 Run with `openroad -python -exit scripts/route_markers.py REPORT ODB OUTDIR`.
-Writes markers.txt (type and layer, position against the M5 straps, masters
-under each marker, markers per instance) and markers.png (M2 markers over the
-die in 2 um bins, darker for more).
+Writes markers.txt (type and layer, position against the M5 straps, what the
+marker is between, masters under each marker and masters named in it) and
+markers.png (M2 markers over the die in 2 um bins, darker for more).
 """
 
 import collections
@@ -115,10 +115,23 @@ def main():
     at_straps = collections.Counter()
     with_power = collections.Counter()
     under = collections.Counter()
+    between = collections.Counter()
+    named = collections.Counter()
     counted = 0
     for marker in markers:
         key = (marker["type"], marker["layer"])
         kinds[key] += 1
+        cells = [source[5:] for source in marker["sources"] if source.startswith("inst:")]
+        if POWER & set(marker["sources"]):
+            between[(marker["layer"], "a supply net")] += 1
+        elif cells:
+            between[(marker["layer"], "a cell's own shape")] += 1
+        else:
+            between[(marker["layer"], "signal wires only")] += 1
+        for name in cells:
+            inst = block.findInst(name)
+            if inst is not None:
+                named[(marker["layer"], inst.getMaster().getName())] += 1
         if near_strap(marker["x"]):
             at_straps[key] += 1
         if POWER & set(marker["sources"]):
@@ -139,6 +152,13 @@ def main():
         for (kind, layer), count in kinds.most_common(25):
             out.write(f"{kind + ' ' + layer:38s} {count:8d} {at_straps[(kind, layer)]:13d} "
                       f"{with_power[(kind, layer)]:18d}\n")
+        out.write("\nwhat each marker is between (first match of: a supply net, a cell's own shape)\n")
+        for (layer, what), count in sorted(between.items(), key=lambda item: -item[1])[:15]:
+            out.write(f"{layer:4s} {what:22s} {count:8d}\n")
+        out.write("\nmasters named in M1 to M3 markers as a source (per 100 instances)\n")
+        for (layer, name), count in sorted(named.items(), key=lambda item: -item[1])[:30]:
+            if layer in ("M1", "M2", "M3"):
+                out.write(f"{layer:4s} {name:30s} {count:8d} {100 * count / max(1, instances[name]):10.1f}\n")
         out.write("\nM2 markers by master under them (masters with 50 instances or more)\n")
         out.write("master                          instances  markers  per 100 instances\n")
         rows = sorted(((under[name] / count, name, count) for name, count in instances.items() if count >= 50),
