@@ -110,6 +110,17 @@ of each run that decided something is listed below the table.
      - 0
      - 33,687 after the first pass
      - 20,146 at placement
+   * - g1
+     - 9181339
+     - detailed route, first pass, on r1's tree database
+     - 354.0 x 272.2
+     - as r1
+     - not read (no repair after global routing)
+     - not read
+     - not read
+     - 0
+     - 25,449 after the first pass
+     - as r1
 
 Records
 -------
@@ -133,3 +144,5 @@ Records
   place and master; the masters and grid pads behind them.
 * ``r1_tree_and_routing.rst``: the fixes of run c1 through the clock tree,
   global routing and the router's first pass; stage times.
+* ``g1_route_layers.rst``: global-route layer adjustments judged on r1's
+  tree database by the router's first pass; its markers binned by master.
