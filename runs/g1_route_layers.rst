@@ -158,5 +158,10 @@ What failed or was not done
   whether memory held by the allocator explains the peak, was stopped after
   twelve minutes: pin access took 101 s against 14 s, and routing had not
   reached a tenth of the pass. The cause of the memory peak is not known.
-* Fewer router threads were not tried, and the later passes of g1 were not
-  run.
+* The same first pass on 4 threads was stopped at a fifth of the pass. It
+  held 15.5 GB at a tenth and 30.3 GB at a fifth (8 threads: 16.1 and 31.0
+  GB), so the router's memory does not follow its thread count, and fewer
+  threads only make the pass slower.
+* The pass peaked at 41.4 GB against the machine's 47 GB, and ``free``
+  showed less than 1 GB of swap in use at each reading during g1, although
+  the swap file was still on. The later passes of g1 were not run.
