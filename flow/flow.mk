@@ -23,8 +23,9 @@ RFE_DONT_USE += AO221x*_ASAP7* AO222x*_ASAP7* AO32x*_ASAP7* AO33x*_ASAP7* \
   OR4x*_ASAP7* OR5x*_ASAP7* AND4x*_ASAP7* AND5x*_ASAP7*
 
 # Run g1's first pass, without those, still left 2 M2 markers per um2 of cell
-# area under AO21, AND3x1 and OR3x1 (three inputs on adjacent M1 tracks),
-# against 0.2 to 0.6 under buffers, XNOR2, NAND2 and the scan flip-flop.
+# area under AO21, AND3x1 and OR3x1, against 0.2 to 0.6 under buffers, XNOR2,
+# NAND2 and the scan flip-flop. AND3x2 and OR3x2 stay in use, although their
+# inputs sit on the same short M1 bars as in the x1 masters.
 RFE_DONT_USE += AO21x*_ASAP7* AND3x1_ASAP7* OR3x1_ASAP7*
 
 RFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

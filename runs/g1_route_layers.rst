@@ -134,10 +134,12 @@ By master, per 100 instances and per um2 of the master's area::
    XNOR2x2_ASAP7_75t_L         9083         238      2.6     0.16
 
 AO21, AND3x1 and OR3x1 carry about 4,300 of the M2 markers with a seventh of
-the instances. Each has three inputs on adjacent M1 tracks 54 nm apart,
-each reached from its own M2 track within 0.13 um of height. The scan
-flip-flop carries more markers, but for its size it sits near the logic's
-average, and it has no alternative.
+the instances. Their inputs are short M1 bars (0.09 to 0.13 um) on adjacent
+tracks 54 nm apart. OA21x2 has inputs at the same pitch but longer or bent,
+and carries 4 markers per 100, so the pin pitch alone does not explain the
+rate. The scan flip-flop carries more markers, but for its size it sits
+near the logic's average: it has M2 pins and obstructions of its own on five
+tracks over most of its width, and it has no alternative.
 
 Fix
 ---
@@ -146,7 +148,9 @@ Fix
   ``PRE_GLOBAL_ROUTE_TCL``).
 * AO21, AND3x1 and OR3x1 are left unused by synthesis and repair
   (``flow/flow.mk``). This needs a new synthesis, and is judged in the next
-  whole run.
+  whole run. Synthesis then takes AND3x2 and OR3x2, whose input pins are
+  those of the x1 masters, so that run shows whether the rate follows the
+  pins or the master.
 
 What failed or was not done
 ---------------------------
