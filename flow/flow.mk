@@ -13,7 +13,13 @@ RFE_LOGS       = $(RFE_FLOW_WORK)/logs/asap7/lecce_rfe/base
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
 # DFFHQx4 has no scan twin, so the flops map to DFFHQN, which swap to SDFH later.
-RFE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The platform bars every xp master, the hold buffers HB1xp67 to HB4xp67 among
+# them. Those stay free for hold repair, which in run r2 put 14,176 BUFx2 on
+# scan and short register paths.
+RFE_DONT_USE = *x1p*_ASAP7* SDF* ICG* DFFHQx4* \
+  A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* \
+  MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* OAI*xp*_ASAP7* \
+  XNOR2xp*_ASAP7* XOR2xp*_ASAP7*
 
 # After run c1's first routing pass, each instance of these masters lay under
 # 0.25 to 1.7 M2 markers, against 0.02 to 0.05 for NAND2, XNOR2 or AND2, so
