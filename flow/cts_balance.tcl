@@ -777,3 +777,139 @@ proc rfe_balance_leaves {root_name tolerance rounds} {
   estimate_parasitics -placement
   utl::info FLW 1001 "$fed gates and leaf buffers fed nearer, $split leaf buffers and $delayed delay buffers added, $dropped dropped"
 }
+
+# Last pass over the core tree, after the SRAM branches. The passes above
+# work on mean arrivals, which leaves single leaf nets and SRAMs outside the
+# rest. In the first round, each leaf net or gate with sinks after the last
+# 0.1% of all sinks takes its clock one buffer further up. Then each leaf net
+# and SRAM whose earliest sink falls more than width ps before the latest
+# sink gets delay buffers ahead of its buffer or gate, as many as fit without
+# passing the latest sink. Nets whose driver also feeds buffers are left
+# alone, since a delay there moves a whole subtree.
+proc rfe_trim {root_name width rounds} {
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  set added 0
+  set lifted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+
+    # units: leaf nets by the pin ahead of their driver, and SRAMs
+    set units {}
+    foreach root [rfe_branch_roots $root_name] {
+      foreach net [rfe_tree_nets $root] {
+        set driver [rfe_driver $net]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set master [[$driver getMaster] getName]
+        set registers {}
+        set macro NULL
+        set others 0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set load_master [[$iterm getInst] getMaster]
+          if {[$load_master isBlock]} {
+            set macro $iterm
+          } elseif {![string match ICG* [$load_master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+          } elseif {![string match INV* [$load_master getName]] || [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+            incr others
+          }
+        }
+        if {$macro ne "NULL"} {
+          set first $driver
+          set above [rfe_driver [[$first findITerm A] getNet]]
+          while {$above ne "NULL" && [string match clk*_macro_* [$above getName]]} {
+            set first $above
+            set above [rfe_driver [[$first findITerm A] getNet]]
+          }
+          lappend units [list [$first findITerm A] [list $macro] $::rfe_chain_step]
+        } elseif {[llength $registers] > 0 && $others == 0} {
+          set pin [expr {[string match ICG* $master] ? [$driver findITerm CLK] : [$driver findITerm A]}]
+          lappend units [list $pin $registers $::rfe_delay_step]
+        } elseif {[llength $registers] > 0} {
+          lappend units [list NULL $registers $::rfe_delay_step]
+        }
+      }
+    }
+    set ranges {}
+    set latest ""
+    set all {}
+    foreach unit $units {
+      lassign $unit pin sinks step
+      set arrivals [lsearch -all -inline -not [lmap iterm $sinks {rfe_pin_arrival $iterm}] {}]
+      if {[llength $arrivals] == 0} {
+        continue
+      }
+      set early [tcl::mathfunc::min {*}$arrivals]
+      set late [tcl::mathfunc::max {*}$arrivals]
+      lappend ranges [list $pin $early $late $step]
+      lappend all {*}$arrivals
+      if {$latest eq "" || $late > $latest} {
+        set latest $late
+      }
+    }
+    set floor [expr {$latest - $width}]
+
+    # late outliers
+    if {$round == 0} {
+      set all [lsort -real $all]
+      set ceiling [lindex $all [expr {int(0.999 * [llength $all])}]]
+      set changed 0
+      foreach range $ranges {
+        lassign $range pin early late
+        if {$pin eq "NULL" || $late <= $ceiling} {
+          continue
+        }
+        set feed [$pin getNet]
+        set feed_driver [rfe_driver $feed]
+        if {$feed_driver eq "NULL" || ![regexp {^(BUF|HB)} [[$feed_driver getMaster] getName]]} {
+          continue
+        }
+        set upper [[$feed_driver findITerm A] getNet]
+        if {$upper eq "NULL"} {
+          continue
+        }
+        $pin disconnect
+        $pin connect $upper
+        if {[llength [$feed getITerms]] == 1} {
+          odb::dbInst_destroy $feed_driver
+          odb::dbNet_destroy $feed
+        }
+        incr changed
+        incr lifted
+      }
+      utl::info FLW 1023 [format "trim round 0: latest sink %.1f ps, %d units after %.1f ps lifted one buffer" \
+        $latest $changed $ceiling]
+      if {$changed > 0} {
+        continue
+      }
+    }
+
+    set changed 0
+    foreach range $ranges {
+      lassign $range pin early late step
+      if {$pin eq "NULL" || $early >= $floor} {
+        continue
+      }
+      set steps [expr {min(int(ceil(($floor - $early) / $step)), int(floor(($latest - $late) / $step)))}]
+      for {set index 0} {$index < $steps} {incr index} {
+        rfe_buffer_ahead $pin $delay_master clkdly_trim_[incr count]
+        incr added
+      }
+      if {$steps > 0} {
+        incr changed
+      }
+    }
+    utl::info FLW 1021 [format "trim round %d: latest sink %.1f ps, %d of %d units under %.1f ps delayed" \
+      $round $latest $changed [llength $ranges] $floor]
+    if {$changed == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 1022 "$lifted late units lifted, $added delay buffers added ahead of early leaf nets and SRAMs"
+}

@@ -18,6 +18,9 @@ foreach entry $rfe_macro_clocks {
 }
 rfe_balance_macros core_clk 30 10 20
 
+# 8 ps under the limit, for the repair and legalisation that follow
+rfe_trim core_clk 72 4
+
 # chains in the order of the tree's leaf nets, so that shift paths stay on one branch
 source [file join $::env(RFE_FLOW) scan_restitch.tcl]
 
