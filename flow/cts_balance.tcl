@@ -4,6 +4,9 @@
 # registers arrive with the free registers: an early branch gets delay
 # buffers ahead of the gate's clock pin, and a late one takes its clock from
 # a net further up the tree. Gates under gates are done after their parents.
+# With lift 0 late gates stay where they are. Gates cloned next to their
+# registers (cts_clone.tcl) arrive within about 65 ps of the free registers,
+# and a move up the tree then overshoots by more than that.
 
 proc rfe_pin_arrival {iterm} {
   set inst [$iterm getInst]
@@ -83,7 +86,7 @@ proc rfe_clock_path {inst} {
 
 set ::rfe_delay_step 18.0
 
-proc rfe_balance_gates {tolerance sample} {
+proc rfe_balance_gates {tolerance sample {lift 1}} {
   set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set units [$block getDbUnitsPerMicron]
@@ -144,7 +147,7 @@ proc rfe_balance_gates {tolerance sample} {
         }
 
         # late: the clock from a net further up whose driver is early enough
-        if {$error > $tolerance} {
+        if {$error > $tolerance && $lift} {
           set best NULL
           foreach net [lrange [lindex [rfe_clock_path $inst] 1] 1 end] {
             set out NULL
@@ -230,6 +233,198 @@ proc rfe_balance_gates {tolerance sample} {
   }
   estimate_parasitics -placement
   utl::info FLW 961 "$moved gates moved up the tree, $delayed delay buffers added, $removed idle clock buffers removed"
+}
+
+# Late leaf buffers on long feeds. The tree builder can hang a row of leaf
+# buffers on one long wire, as in the channel between u_lb2 and u_lb3, where
+# the wire alone puts their registers about 70 ps after the free ones. The
+# late leaf buffers of such a feed are grouped by place, and each group gets
+# a branch of its own as an SRAM does: BUFx12 repeaters from an early tree net
+# to a last repeater at the group's centre, and delay buffers at the tap.
+set ::rfe_far_reach 40.0
+set ::rfe_far_span 40.0
+
+proc rfe_feed_far {root_name tolerance margin} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set target $::rfe_free_arrival
+  set reach [expr {$::rfe_far_reach * $units}]
+  estimate_parasitics -placement
+
+  # late leaf buffers far from the driver of their feed
+  set candidates {}
+  set late {}
+  set registers_of {}
+  foreach net [rfe_tree_nets [$block findNet $root_name]] {
+    set driver [rfe_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      } elseif {![string match INV* [$master getName]] || [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+        incr others
+      }
+    }
+
+    # Taps are nets above the leaves. A leaf net as a tap may itself be
+    # rewired below, after which its timing is stale.
+    if {[llength $registers] == 0 && ![string match clk*_macro_* [$driver getName]]
+        && ![string match clkdly_* [$driver getName]]} {
+      lappend candidates [list $net $driver]
+    }
+    if {[llength $registers] == 0 || $others > 0} {
+      continue
+    }
+    set arrival [rfe_mean_arrival [lrange $registers 0 39]]
+    if {$arrival eq "" || $arrival - $target <= $tolerance} {
+      continue
+    }
+    set pin [$driver findITerm A]
+    set feed_driver [rfe_driver [$pin getNet]]
+    if {$feed_driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    lassign [$feed_driver getLocation] feed_x feed_y
+    if {abs($x - $feed_x) + abs($y - $feed_y) > $reach} {
+      dict lappend late [[$pin getNet] getName] $pin
+      dict set registers_of [$driver getName] $registers
+    }
+  }
+
+  # one branch for each group, from the tap nearest its target
+  set count 0
+  set branches {}
+  dict for {feed_name pins} $late {
+    foreach group [rfe_split_loads $pins [expr {round($::rfe_far_span * $units)}] 1] {
+      lassign [rfe_load_centre $group] x y
+      set stage 0.0
+      set registers {}
+      set timed 0
+      foreach pin $group {
+        set group_registers [dict get $registers_of [[$pin getInst] getName]]
+        lappend registers {*}$group_registers
+        set arrival [rfe_mean_arrival [lrange $group_registers 0 39]]
+        set pin_arrival [rfe_pin_arrival $pin]
+        if {$arrival ne "" && $pin_arrival ne ""} {
+          set stage [expr {$stage + $arrival - $pin_arrival}]
+          incr timed
+        }
+      }
+      set stage [expr {$stage / max(1, $timed)}]
+      set tap NULL
+      foreach entry $candidates {
+        lassign $entry net driver
+        if {[$net getName] eq $feed_name} {
+          continue
+        }
+        set net_arrival [rfe_output_arrival $driver]
+        if {$net_arrival eq ""} {
+          continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        set predicted [expr {$net_arrival + $::rfe_branch_delay + $::rfe_branch_slope * $distance / double($units) + $stage}]
+        if {$predicted > $target - $margin} {
+          continue
+        }
+        set cost [expr {$distance / double($units) + ($target - $predicted) / 2.0}]
+        if {$tap eq "NULL" || $cost < $tap_cost} {
+          set tap $net
+          set tap_cost $cost
+          set tap_distance $distance
+          set tap_x $driver_x
+          set tap_y $driver_y
+        }
+      }
+      if {$tap eq "NULL"} {
+        utl::warn FLW 1042 "no tree net arrives $margin ps ahead of the target for the leaf buffers on $feed_name"
+        continue
+      }
+
+      # repeaters from beside the tap to the group's centre
+      set span [expr {$tap_distance / double($units)}]
+      set stages [expr {max(1, int(ceil($span / $::rfe_repeater_span)))}]
+      set feed $tap
+      for {set stage_index 0} {$stage_index <= $stages} {incr stage_index} {
+        set fraction [expr {double($stage_index) / $stages}]
+        set repeater [odb::dbInst_create $block $repeater_master clkrep_far_[incr count]]
+        set net [odb::dbNet_create $block clkrep_far_net_$count]
+        $net setSigType CLOCK
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm Y] connect $net
+        $repeater setLocation [expr {int($tap_x + $fraction * ($x - $tap_x))}] [expr {int($tap_y + $fraction * ($y - $tap_y))}]
+        $repeater setPlacementStatus PLACED
+        set feed $net
+      }
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $feed
+      }
+      lappend branches [list $repeater $registers]
+      utl::report [format "%d leaf buffers on %s tapped at %s, %.1f um away, through %d repeaters" \
+        [llength $group] $feed_name [$tap getName] $span [expr {$stages + 1}]]
+    }
+  }
+  utl::info FLW 1041 "[llength $branches] branches for late leaf buffers on [dict size $late] long feeds"
+
+  # delay buffers between the tap and the first repeater
+  for {set round 0} {$round < 3 && [llength $branches] > 0} {incr round} {
+    estimate_parasitics -placement
+    set changes 0
+    foreach branch $branches {
+      lassign $branch last registers
+      set arrival [rfe_mean_arrival [lrange $registers 0 39]]
+      if {$arrival eq ""} {
+        continue
+      }
+      set error [expr {$arrival - $target}]
+      utl::report [format "%-16s round %d  registers at %.1f ps, %+.1f ps from the target" [$last getName] $round $arrival $error]
+      set first $last
+      while {1} {
+        set driver [rfe_driver [[$first findITerm A] getNet]]
+        if {$driver eq "NULL" || ![string match clk*_far_* [$driver getName]]} {
+          break
+        }
+        set first $driver
+      }
+      set steps [expr {int(round(-$error / $::rfe_chain_step))}]
+      if {$steps > 0} {
+        for {set step 0} {$step < $steps} {incr step} {
+          rfe_buffer_ahead [$first findITerm A] $delay_master clkdly_far_[incr count]
+          set first [rfe_driver [[$first findITerm A] getNet]]
+        }
+        incr changes
+      } elseif {$steps < 0 && [string match clkdly_far_* [$first getName]]} {
+        for {set step 0} {$step < -$steps && [string match clkdly_far_* [$first getName]]} {incr step} {
+          set next NULL
+          foreach iterm [[[$first findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+              set next [$iterm getInst]
+            }
+          }
+          rfe_drop_delay [$next findITerm A]
+          set first $next
+        }
+        incr changes
+      }
+    }
+    utl::info FLW 1043 "far leaf branches round $round: $changes changed"
+    if {$changes == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
 }
 
 # nets of the tree below a net through buffers, gated branches left out

@@ -2,12 +2,18 @@ global rfe_macro_clocks
 set block [ord::get_db_block]
 
 source [file join $::env(RFE_FLOW) cts_gates.tcl]
+source [file join $::env(RFE_FLOW) cts_clone.tcl]
 
 rfe_hang_macros $rfe_macro_clocks
 
+# gates by delay buffers only, since the copies sit next to their registers
 source [file join $::env(RFE_FLOW) cts_balance.tcl]
 source $::env(LAYER_PARASITICS_FILE)
-rfe_balance_gates 15 40
+rfe_balance_gates 15 40 0
+
+# late leaf buffers on long feeds
+rfe_feed_far core_clk 20 10
+
 rfe_balance_leaves core_clk 15 5
 
 # SRAMs 30 ps ahead of the registers, which covers most of their 50 ps of hold

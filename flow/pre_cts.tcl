@@ -19,3 +19,15 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 951 "[llength $rfe_macro_clocks] macro clock pins taken off the clock nets"
+
+# gate copies next to their registers
+source [file join $::env(RFE_FLOW) cts_gates.tcl]
+source [file join $::env(RFE_FLOW) cts_clone.tcl]
+rfe_clone_gates core_clk
+
+# the copies and moved gates sit on top of other cells until legalised
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+global_connect
