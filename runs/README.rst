@@ -121,6 +121,17 @@ of each run that decided something is listed below the table.
      - 0
      - 25,449 after the first pass
      - as r1
+   * - r2
+     - 9181339
+     - detailed route, first pass (no sign-off run)
+     - 354.0 x 272.2
+     - 143,880 at placement (taps aside)
+     - +0.65 (global-route parasitics)
+     - 0
+     - met with 10 ps margin at FF (estimated)
+     - 0
+     - 8,062 at 60% of the first pass (g1: 9,021)
+     - 20,780 at placement
 
 Records
 -------
@@ -146,3 +157,5 @@ Records
   global routing and the router's first pass; stage times.
 * ``g1_route_layers.rst``: global-route layer adjustments judged on r1's
   tree database by the router's first pass; its markers binned by master.
+* ``r2_masters_and_leaves.rst``: AO21, AND3x1 and OR3x1 unused and the
+  leaf pass of the clock tree, from synthesis to the router's first pass.
