@@ -130,7 +130,7 @@ of each run that decided something is listed below the table.
      - 0
      - met with 10 ps margin at FF (estimated)
      - 0
-     - 8,062 at 60% of the first pass (g1: 9,021)
+     - 9,427 at 70% of the first pass (g1: 10,753)
      - 20,780 at placement
 
 Records

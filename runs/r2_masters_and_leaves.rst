@@ -94,9 +94,13 @@ outline, macros and grid; a different placement):
      - 9,021
      - 8,062
      - 33,992
+   * - 70%
+     - 10,753
+     - 9,427
+     - 38,218
 
-Leaving out AO21, AND3x1 and OR3x1 took about a tenth of the markers away
-by the middle of the pass, far less than the 4,300 M2 markers that lay
+Leaving out AO21, AND3x1 and OR3x1 took a tenth to an eighth of the markers
+away by 70% of the pass, far less than the 4,300 M2 markers that lay
 under them in g1. Synthesis took AND3x2 and OR3x2 in their place, with the
 same input pins, so most of those markers moved with the pins rather than
 going away. The pass was still running when this record was written and

@@ -50,7 +50,7 @@ flow's own estimates and are marked as such.
 | signal layers M1 to M7, power on M8 and M9 only | as stated | signals M2 to M7, no signal on M8 or M9 | c1, `make check-floorplan` | met |
 | core-domain skew | at most 80 ps | c1: 264.0 ps (500.3 to 764.3 ps, extracted, SS). After the tree, placement parasitics: r1 135.0 ps; r2, with the leaf pass, 124.1 ps (630.8 to 754.9 ps); clock-tree stages on r1's placement: with the trim (commit b3c3126) 70.1 ps (674.7 to 744.8 ps), and with the gates cloned next to their registers (commit 3e1be84, the committed flow) 81.7 ps (526.7 to 608.3 ps) | `make check-clock-final`; `make check-clock` | open: not yet in a whole run |
 | clock slew and port-register skew | 60 ps at TT; 44.5 ps | c1: 150.1 ps on 188 pins; 99.5 ps. The clock-tree stage of commit 3e1be84 on r1's placement: worst register clock slew 47.7 ps at SS, no pin over 60 ps, estimated | c1 sign-off run; clock-tree stage | open |
-| detailed routing | no violation | c1: 42,685 router violations after one pass, 29,508 in the command's check, 2,555 shorts at LVS. After the first pass: r1 33,687 (81 minutes, 41.5 GB on 8 threads), g1 25,449 (67 minutes, 41.4 GB). r2, without AO21, AND3x1 and OR3x1: 8,062 at 60% of the first pass, against 9,021 in g1 at that point | c1 sign-off run; r1, g1, r2 router | open |
+| detailed routing | no violation | c1: 42,685 router violations after one pass, 29,508 in the command's check, 2,555 shorts at LVS. After the first pass: r1 33,687 (81 minutes, 41.5 GB on 8 threads), g1 25,449 (67 minutes, 41.4 GB). r2, without AO21, AND3x1 and OR3x1: 9,427 at 70% of the first pass, against 10,753 in g1 at that point | c1 sign-off run; r1, g1, r2 router | open |
 | static IR drop per rail | at most 3% | c1: 1.73% on VDD and 1.47% on VSS with 0.216 um M5 straps; not yet measured with r1's 0.12 um straps | c1 sign-off run | met on c1 |
 | DRC | no class of error beyond a stock block's | c1: 18 rules beyond the stock markers on 202 of 1,008 windows, around the routing's leftovers | c1 sign-off run | open |
 | scan | 15 + 1 chains, shift simulation | c1: 16 chains (18,846 flip-flops) shift on the final netlist; r1 restitches them after the tree by leaf net (SI links across leaf nets 11,390 to 2,117); the restitched chains of a probe database shift in Icarus and Verilator | `make scan-shift` | met on c1 |
