@@ -89,6 +89,8 @@ export SKIP_REPORT_METRICS  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RFE_FLOW)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(RFE_FLOW)/pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(RFE_FLOW)/post_detail_route.tcl
+# scan port buffers and a last slew repair before the router
+export POST_GLOBAL_ROUTE_TCL = $(RFE_FLOW)/post_global_route.tcl
 
 # The router is bounded at 16 passes (iterations 0 to 15), which leaves the
 # passes that normally clear its last markers; antennas are repaired after

@@ -15,3 +15,13 @@ if {[info commands ::rfe_detailed_placement] eq ""} {
     return [::rfe_detailed_placement {*}$args]
   }
 }
+
+# scan port buffers, placed before the router first sees the nets
+source [file join $::env(RFE_FLOW) port_buffers.tcl]
+set port_buffers [rfe_port_buffers BUFx4_ASAP7_75t_L]
+utl::info FLW 1064 "$port_buffers scan ports buffered"
+global_connect
+if {$port_buffers > 0} {
+  detailed_placement
+  check_placement -verbose
+}
