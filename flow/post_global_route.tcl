@@ -4,12 +4,12 @@
 # BUFx8 that drove 104 loads in u_regs with 124 fF at 0.62 ns (run record
 # "Run e1"). The stage's slew repair runs before its timing repair, which
 # changed that net and was not followed by another slew check. Here slew and
-# capacitance are repaired once more, with a margin of 20% for the gap
-# between these estimates and extraction, before the router sees the nets.
-# The order follows the stage's own repairs: repair, then legalize and route
-# the changed nets incrementally, then estimate again.
+# capacitance are repaired once more, against the stage's tighter slew limit
+# (flow/pre_global_route.tcl), before the router sees the nets. The order
+# follows the stage's own repairs: repair, then legalize and route the
+# changed nets incrementally, then estimate again.
 
-log_cmd repair_design -slew_margin 20 -cap_margin 20
+log_cmd repair_design -cap_margin 20
 global_connect
 log_cmd global_route -start_incremental
 log_cmd detailed_placement
@@ -18,10 +18,10 @@ log_cmd global_route -end_incremental \
 log_cmd estimate_parasitics -global_routing
 
 # The new buffers sharpen edges and shorten paths: in a trial on run r6's
-# global-route database, this repair took hold from -12.9 ps to -31.3 ps.
-# Hold is repaired again at the stage's margin; hold buffers are small
-# delay cells on single paths and add no slew of their own.
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+# global-route database, this repair took hold from -12.9 ps to -31.3 ps,
+# and in run r7 setup from +0.2 ps to -8.1 ps. Setup and hold are repaired
+# again at the stage's margins.
+repair_timing_helper
 global_connect
 log_cmd global_route -start_incremental
 log_cmd detailed_placement

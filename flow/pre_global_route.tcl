@@ -1,5 +1,15 @@
 source [file join $::env(RFE_FLOW) grt_layers.tcl]
 
+# Run r7's sign-off, on extracted parasitics, missed hold by up to 13 ps on
+# paths that this stage had repaired to its 10 ps margin, setup by 20 ps on
+# a path that it read at -8 ps, and slew by up to 5 ps on nets behind hold
+# buffers (0.3252 ns against 0.32). This stage's repairs, its own and those
+# of flow/post_global_route.tcl, therefore aim 20 ps inside setup and hold
+# and 30 ps inside the slew limit. The tree stage keeps its 10 ps.
+set ::env(HOLD_SLACK_MARGIN) 20
+set ::env(SETUP_SLACK_MARGIN) 20
+set_max_transition 290 [current_design]
+
 # Repair after global routing legalizes its buffers with the placer's default
 # reach of 500 sites and 100 rows. In run r5 one of 723 hold buffers, for the
 # SRAM data inputs whose pins line the macros' edges, found no free site within
