@@ -176,6 +176,39 @@ of each run that decided something is listed below the table.
      - 0
      - 3 after 16 router passes (M4 spacing at abutted macro columns); the command's DRC passes
      - 23,013 (sign-off figure)
+   * - e1
+     - r5's routed database
+     - repair after detailed routing, a trial (stopped in its router)
+     - 354.0 x 272.2
+     - r5 and 525 new or resized
+     - -5.75 after repair (extracted, flow SDC)
+     - not read
+     - +8.0 after repair (flow SDC); the router then rerouted every net
+     - not read
+     - 1,089,173 at 20% of the router's first pass, stopped at 45 GB
+     - not read
+   * - r6
+     - bb2558b
+     - global routing (the tree database served r7 and the trials of r7's new steps)
+     - 354.0 x 272.2
+     - as r5 up to the tree
+     - +0.14 (global-route parasitics)
+     - 0
+     - +0.9 (margin 10 not reached)
+     - 0
+     - not routed
+     - not read
+   * - r7
+     - 61e31d7
+     - uninterrupted make signoff from a clean clone (SIGNOFF FAIL, 23 checks passed, routing only on its stale pending row)
+     - 354.0 x 272.2
+     - 157,337 placed
+     - -20.0 (extracted, SS, 1 endpoint)
+     - -0.020
+     - -13.1 at FF, 98 endpoints, mostly inside u_fft; 6,945 hold buffers
+     - 0
+     - 0 after 7 router passes; the command's DRC passes
+     - 23,101 (sign-off figure)
 
 Records
 -------
@@ -216,3 +249,9 @@ Records
   signal nets; the first run whose router ended its passes, its three
   violations at abutted macro columns, and the own checks on its final
   database.
+* ``e1_route_eco.rst``: repair after detailed routing on extracted
+  parasitics, tried on r5's routed database; the router rerouted every net,
+  so the repair moved ahead of the router.
+* ``r7_clean_run.rst``: one uninterrupted ``make signoff`` from a clean
+  clone; the router ends clean, slack and slew nearly met, the clock tree's
+  tail and the stage times.
