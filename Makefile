@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/lecce_rfe.toml
 
-.PHONY: all ci ci-function ci-flow model-test vectors bench mutants early lock signoff own-checks
+.PHONY: all ci ci-function ci-flow model-test vectors bench mutants early lock signoff own-checks integration-figures
 
 all: ci
 
@@ -43,6 +43,10 @@ signoff: finish
 
 own-checks:
 	scripts/own_checks.sh $(SIGNOFF_OUT) $(OWN_CHECKS)
+
+# the figures of doc/integration.rst from a finished make signoff
+integration-figures:
+	$(PYTHON) scripts/integration_figures.py --flow $(RFE_FLOW_WORK) --signoff $(SIGNOFF_OUT) --own $(SIGNOFF_OUT).own
 
 # the landing test: function checks, then the flow through placement with its own checks
 ci: ci-function ci-flow

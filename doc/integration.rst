@@ -7,14 +7,42 @@ This document gives what that chip needs to place, supply, clock, time and
 test the block, and the views that are handed off with it. Function, ports
 and registers are in *Lecce-RFE specification* and *Lecce-RFE interface*.
 
-The block is not signed off. Every figure here comes from run c1, the layout
-of the frozen RTL built from commit 9d809ac and recorded in commit 8297770,
-or from the views built from that layout's final database. Run c1 ends
-SIGNOFF FAIL with setup, hold, slew, routing, LVS and DRC open (see the run
-record *Run c1: the flow and the whole sign-off from a clean checkout*), so
-every figure will be taken again from the release run. Figures that rest on
+The block is not signed off. Every figure here comes from run r7, one
+uninterrupted ``make signoff`` from a clean clone of commit 61e31d7, or from
+the views that this run built from its final database (see the run record
+*Run r7: one uninterrupted make signoff from a clean checkout*). Run r7 ends
+SIGNOFF FAIL. Of its checks 23 pass, LVS and DRC among them, and the checks
+in the table below are open. The routing check fails as well, but only on a
+pending entry that has no failure left to cover. The router ended with no
+violation, and the routing check's own items pass. The project's own check of
+the core-domain clock skew fails too (see *Clocks*). Figures that rest on
 the SRAMs' typical-only timing views or on their stated powers are marked as
-estimates.
+estimates. The figures are gathered from the run's folders by ``make
+integration-figures``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open in run r7
+     - Worst
+     - Limit
+   * - setup
+     - -20.0 ps at SS, on 1 endpoint
+     - 0 ps
+   * - hold
+     - -12.6 ps at SS, -10.6 ps at TT and -13.1 ps at FF, on 10, 30 and
+       98 endpoints
+     - 0 ps
+   * - clock arrival of the ``core_clk`` port registers away from the mean
+       arrival (see *Clocks*)
+     - 87.9 ps at SS, 114 of the 744 port registers over the limit
+     - 44.5 ps
+   * - clock slew at the register clock pins
+     - 95.1 ps at TT, 26 pins over the limit
+     - 60 ps
+   * - slew at data pins
+     - 0.3252 ns at SS, 3 pins over the limit
+     - 0.32 ns
 
 Outline
 -------
@@ -31,10 +59,15 @@ Outline
    * - ring between die and core
      - pins only, no cells
    * - macros inside
-     - 4 x ``fakeram7_2048x39``, 6 x ``fakeram7_256x256``, flush with the
+     - 4 x ``fakeram7_2048x39``, 6 x ``fakeram7_256x256``, along the
        north core edge
    * - placement halo kept by the chip
      - 2 um on every side, as the block keeps around its own SRAMs
+
+The ``fakeram7_256x256`` macros stand in three columns of two, 0.288 um
+apart, and the upper macro of each column has its top edge on the north core
+edge. The four ``fakeram7_2048x39`` macros end 0.008 um below that edge,
+because the flow puts the lower edge of each macro on the M4 pitch.
 
 Edges, spans and layers below hold for the unrotated orientation (R0). A
 flipped instance moves its pins and its supply straps with it, and the
@@ -45,8 +78,8 @@ Pins
 
 Every signal pin is a rectangle of 0.024 x 0.084 um at the outline, on M4
 on the west and east edges and on M5 on the north edge, at a pitch of at
-least 0.096 um. The south edge has no pins. Spans are measured along the
-edge from the die's lower left corner.
+least 0.096 um. The south edge has no pins. Spans give the pin centres,
+measured along the edge from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -55,31 +88,31 @@ edge from the die's lower left corner.
      - Ports
      - Edge
      - Layer
-     - Span (um)
+     - Span (um, run r7)
      - Pins
    * - pass-through in
      - ``pt_in_valid``, ``pt_in_data[255:0]``
      - west
      - M4
-     - y 4.24 to 84.30
+     - y 4.24 to 84.01
      - 257
    * - samples
      - ``smp_*``, ``frm_*``
      - west
      - M4
-     - y 99.18 to 105.23
+     - y 98.89 to 104.94
      - 64
    * - pass-through out
      - ``pt_out_valid``, ``pt_out_data[255:0]``
      - east
      - M4
-     - y 4.24 to 105.23
+     - y 4.24 to 104.94
      - 257
    * - tone link
      - ``tone_*``
      - east
      - M4
-     - y 107.34 to 139.69
+     - y 107.05 to 138.16
      - 150
    * - test
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
@@ -88,25 +121,26 @@ edge from the die's lower left corner.
      - x 146.89 to 177.13
      - 34
    * - core clock and reset
-     - ``core_clk`` at x 180.01, ``core_rst_n`` at x 180.11
+     - ``core_rst_n`` at x 178.19, ``core_clk`` at x 180.11
      - north
      - M5
      -
      - 2
    * - bus, fabric clock and reset
-     - ``ahb_*``, ``fab_rst_n`` at x 230.41, ``fab_clk`` at x 238.09
+     - ``ahb_*``, ``fab_rst_n`` at x 225.42, ``fab_clk`` at x 237.23
      - north
      - M5
      - x 181.16 to 239.63
      - 92
 
 Inside its span each interface is in the order that the pin placer chose
-for run c1's placement, not in bit order, and the order changes from one
-layout to the next. The positions are taken from the abstract. The two
+for run r7's placement, not in bit order, and the order changes from one
+layout to the next. The positions are taken from run r7's abstract. The two
 halves of the pass-through bus do not face each other bit for bit
-(``pt_in_data[1]`` is at y 82.96 on the west edge, ``pt_out_data[1]`` at y
-99.85 on the east edge), so instances that pass the bus from one to the
-next need a routing channel between them.
+(``pt_in_data[0]`` is at y 74.03 on the west edge, ``pt_out_data[0]`` at y
+101.20 on the east edge, and the two pins of one bit lie up to 39.46 um
+apart in height), so instances that pass the bus from one to the next need a
+routing channel between them.
 
 Layers and routing over the block
 ---------------------------------
@@ -165,15 +199,15 @@ array, one rail every 40 um on the M9 straps.
 The block's drop and the drop of the chip's grid up to the feed points add,
 so they share one budget of 3% of the supply on each rail. The block's own
 share is its drop measured from the feed points, and the rest is left to the
-chip. The drop is an estimate, because the SRAMs draw their stated powers
-(see *Power*).
+chip. The drop is an estimate, because each SRAM draws the power of its
+Liberty view and its stated power (see *Power*).
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Budget
-     - Block, at its feed points (run c1)
+     - Block, at its feed points (run r7)
      - Left to the chip's grid and bumps
    * - ``VDD``
      - 3% (21.0 mV)
@@ -181,8 +215,10 @@ chip. The drop is an estimate, because the SRAMs draw their stated powers
      - 1.27% (8.9 mV)
    * - ``VSS``
      - 3% (21.0 mV)
-     - 1.47% (10.3 mV)
-     - 1.53% (10.7 mV)
+     - 2.56% (17.9 mV)
+     - 0.44% (3.1 mV)
+
+The worst drop of both rails lies near (33.6, 143.4) um.
 
 The drop holds only if the chip's bumps land on these points. Bumps at
 other places, or fewer of them, change the block's share and need a new
@@ -192,27 +228,35 @@ Power
 -----
 
 Power is taken at TT on the testbench's sustained workload, with the
-activity of its simulation, in mode ``func``.
+activity of its simulation, in mode ``func``. For each SRAM the sign-off
+counts the power that the SRAM's Liberty view gives on the workload and adds
+the SRAM's stated power. The table lists both parts, so that the rows add up
+to the block's total. Both SRAM parts are estimates, as the SRAMs have only a
+typical Liberty view and a stated power.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (mW, run c1)
+     - Power (mW, run r7)
    * - standard cells, internal
-     - 57.3
+     - 29.37
    * - standard cells, switching
-     - 15.5
+     - 17.66
    * - standard cells, leakage
-     - 1.7
+     - 0.47
+   * - 4 x ``fakeram7_2048x39``, from the Liberty view (estimate)
+     - 12.63
+   * - 6 x ``fakeram7_256x256``, from the Liberty view (estimate)
+     - 19.08
    * - 4 x ``fakeram7_2048x39`` at 3.0 mW each (stated, estimate)
-     - 12.0
+     - 12.00
    * - 6 x ``fakeram7_256x256`` at 5.0 mW each (stated, estimate)
-     - 30.0
+     - 30.00
    * - block
-     - 116.5
+     - 121.21
    * - four instances
-     - 466
+     - 485
 
 Clocks
 ------
@@ -222,21 +266,22 @@ Clocks
 
    * - Clock
      - Period
-     - Pin capacitance (SS)
+     - Pin capacitance (SS, run r7)
      - Domain
    * - ``core_clk``
      - 0.889 ns (1.125 GHz)
-     - 12.8 fF
+     - 15.3 fF
      - datapath, memories, sequencer, register file, pass-through
    * - ``fab_clk``
      - 4.0 ns (250 MHz)
-     - 5.4 fF
+     - 10.1 fF
      - AHB-Lite slave and its half of the handshake
 
 The clocks are asynchronous to each other. Each is propagated from its pin
 through the block's own tree. The insertion delays below are those of run
-c1's sign-off timing in mode ``func``, taken at every register clock pin
-midway between early and late arrival.
+r7's sign-off timing in mode ``func``, taken midway between early and late
+arrival at each register clock pin (18,753 of ``core_clk`` and 95 of
+``fab_clk``, the SRAMs' clock pins left out).
 
 .. list-table::
    :header-rows: 1
@@ -248,38 +293,43 @@ midway between early and late arrival.
      - Latest register (ps)
    * - ``core_clk``
      - SS
-     - 468.2
-     - 595.5
-     - 719.3
+     - 515.6
+     - 551.6
+     - 674.9
    * - ``core_clk``
      - FF
-     - 287.7
-     - 363.3
-     - 427.4
+     - 310.1
+     - 336.0
+     - 425.3
    * - ``fab_clk``
      - SS
-     - 119.9
-     - 127.8
-     - 134.7
+     - 158.1
+     - 172.8
+     - 183.8
    * - ``fab_clk``
      - FF
-     - 70.9
-     - 76.9
-     - 81.0
+     - 94.0
+     - 102.3
+     - 111.3
 
-The core-domain skew over the register and SRAM clock pins is 264.0 ps at
-SS in run c1 (``make check-clock-final``, late arrival), against the
-specification's 80 ps, and is open. The fabric domain's is 16.6 ps.
+The core-domain skew over the register and SRAM clock pins is 168.5 ps at
+SS in run r7 (``make check-clock-final``, late arrival with extracted
+parasitics, from 547.6 to 716.0 ps), against the specification's 80 ps, and
+is open. The fabric domain's is 28.1 ps.
 
 Every port budget counts from the mean arrival at the block's registers (see
 *Port budgets*). The chip's tree therefore balances the block's clock pin
-as a sink whose insertion delay is that mean, 595.5 ps for ``core_clk`` and
-127.8 ps for ``fab_clk`` at SS, so that the chip's registers that talk to
-the block are clocked with the block's mean register. The timing models
-fold the insertion into every arc, and give its range over every clock
-sink on their clock pins (``min_clock_tree_path`` and
-``max_clock_tree_path``, 435.4 to 703.6 ps for a rising ``core_clk`` at SS
-and 273.9 to 422.8 ps at FF, without on-chip variation).
+as a sink whose insertion delay is that mean, 551.6 ps for ``core_clk`` and
+172.8 ps for ``fab_clk`` at SS, so that the chip's registers that talk to
+the block are clocked with the block's mean register. The budgets hold only
+as far as the block's port registers are clocked near that mean. In run r7
+the ``fab_clk`` port registers lie within 14.7 ps of it at SS, but the
+``core_clk`` ones do not meet the sign-off's limit (see the table at the
+start of this document). The timing models fold the insertion into every
+arc, and give its range over every clock sink on their clock pins
+(``min_clock_tree_path`` and ``max_clock_tree_path``, 483.2 to 655.2 ps for
+a rising ``core_clk`` at SS and 296.8 to 419.8 ps at FF, without on-chip
+variation).
 
 Port budgets
 ------------
@@ -289,10 +339,14 @@ counted from the mean clock arrival at the block's registers. An input
 budget is the time from that arrival to the input at the block's pin, and
 an output budget is the time from the block's pin to the capturing edge at
 that arrival. The block takes the rest of the cycle, less the clock
-uncertainty. Every minimum delay is 0. The block meets hold for an input
-that changes at the mean arrival, and its outputs change no earlier than
-that arrival, so the hold time of the chip's capturing register is the
-chip's to meet. The budgets are set in ``constraints/ports_*.tcl``.
+uncertainty. Every minimum delay is 0. The block is built to meet hold for
+an input that changes at the mean arrival, and its outputs change no earlier
+than that arrival, so the hold time of the chip's capturing register is the
+chip's to meet. In run r7 the outputs keep at least 57.0 ps of hold slack at
+every corner, but two inputs miss hold among the open paths
+(``scan_in[3]`` by 3.3 ps at SS, and ``tone_ready`` by up to 2.7 ps at FF
+into eight ``tone_data`` registers). The budgets are set in
+``constraints/ports_*.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +390,7 @@ chip's to meet. The budgets are set in ``constraints/ports_*.tcl``.
    * - ``scan_en`` in
      - ``core_clk``
      - held at 0
-     - 2000
+     - held at 1
    * - ``test_mode`` in
      -
      - held at 0
@@ -397,30 +451,31 @@ the chip first drives ``pt_in_valid``.
 Scan
 ----
 
-Every flip-flop is an ``SDFH`` scan flip-flop, and the chains were
-stitched on the placed layout by location. No chain crosses a clock domain.
-The chain list of the layout is handed off with the views.
+Every flip-flop is an ``SDFH`` scan flip-flop. The chains are stitched by
+location on the placed layout and stitched again after clock tree synthesis.
+No chain crosses a clock domain. The chain list of the layout is handed off
+with the views.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Length (flip-flops, run c1)
+     - Length (flip-flops, run r7)
      - Ports
    * - 0 to 14
      - ``core_clk``
-     - 1,250, and 1,251 in chains 4, 9 and 14
+     - 1,250, and 1,249 in chain 0
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``fab_clk``
-     - 93
+     - 89
      - ``scan_in[15]``, ``scan_out[15]``
 
-The chains hold 18,846 flip-flops. ``SDFH`` has only an inverted output, so
-every stage inverts, and chains 4, 9, 14 and 15, of odd length, return their
-input inverted at ``scan_out``. The ten synchronizer stages are in no
-chain, and the SRAMs are not scanned.
+The chains hold 18,838 flip-flops. ``SDFH`` has only an inverted output, so
+every stage inverts, and chains 0 and 15, of odd length, return their input
+inverted at ``scan_out``. The ten synchronizer stages are in no chain, and
+the SRAMs are not scanned.
 
 .. list-table::
    :header-rows: 1
@@ -441,9 +496,10 @@ chain, and the SRAMs are not scanned.
 In shift, ``scan_en`` selects every scan input and forces every SRAM chip
 enable low, and ``test_mode`` holds every clock gate open and both
 synchronized resets inactive. ``scan_en`` and ``test_mode`` may change only
-between shift and capture. ``scan_out`` is driven straight from the last
-flip-flop of its chain, with no lockup latch, so a chip that joins chains of
-different instances or clocks adds its own.
+between shift and capture. ``scan_out`` is driven from the last flip-flop
+of its chain through buffers only (a ``BUFx4_ASAP7_75t_L`` at the port),
+with no lockup latch, so a chip that joins chains of different instances or
+clocks adds its own.
 
 Views
 -----
@@ -452,7 +508,9 @@ The views are built from the final database of the layout
 (``6_final.odb`` in the flow's results folder) and the constraints in
 ``constraints/`` by ``make views``, and checked against the design by
 ``make check-views``. ``make check-views-bad`` must see the check fail on
-spoiled copies. No view is committed. By default they go to
+spoiled copies. ``make signoff`` runs both among the project's own checks,
+and in run r7 the check passed and failed on the spoiled copies as it
+should. No view is committed. By default they go to
 ``build/flow/views``, and another layout's views are built with ``make
 views RFE_FLOW_WORK=FOLDER VIEWS_OUT=FOLDER``.
 
@@ -514,55 +572,52 @@ arrival and slew measured at the pin with the 5 fF of the budgets, late in
 the model for setup and early in the ``_early`` model for hold. A timer that
 reads both, such as OpenSTA with ``read_liberty -max`` and ``-min``, takes
 each for its check. A timer that reads only the late model sees the
-outputs change up to 25.1 ps later at SS, and 14.2 ps at FF, than they can
-(``tone_valid``), so its hold checks on the block's outputs are optimistic
-by that much. Away from 5 fF, an output's delay follows the slope of its
-driver alone. In one comparison at SS with 20 fF on every output, 449 of the
-456 outputs stayed within 3.5 ps of flat timing, and seven ``ahb_hrdata``
-and ``scan_out`` pins at the end of long wires read up to 60.9 ps early for
-setup and 45.0 ps late for hold.
+outputs change up to 30.6 ps later at SS, and 17.5 ps at FF, than they can
+(``tone_valid`` in run r7's views), so its hold checks on the block's
+outputs are optimistic by that much. Away from 5 fF, an output's delay
+follows the slope of its driver alone.
 
 The kit's extraction rules hold one model, so ``lecce_rfe_max.spef`` and
-``lecce_rfe_min.spef`` carry the same parasitics, equal to those that
-sign-off reads at every corner.
+``lecce_rfe_min.spef`` carry the same parasitics. The sign-off likewise
+times every corner with one extraction.
 
 Build and check
 ~~~~~~~~~~~~~~~
 
-The build on run c1's database took 16 minutes with ``make -j2
-VIEWS_THREADS=2`` (two steps at a time on two threads each), and the check
-4 minutes more. Each step's time is written to ``times.txt`` beside the
-views.
+In run r7, ``make signoff`` built the views on the final database in 7
+minutes, one step at a time with four threads a step (``VIEWS_THREADS`` at
+its default), and checked them in 2 minutes more. Each step's time is
+written to ``times.txt`` beside the views.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Time (s)
+     - Time (s, run r7)
      - Peak memory (GB)
    * - netlist, abstract and extraction, one session
-     - 285
+     - 69
      - 1.3
    * - timing model at SS, with the outputs measured
-     - 398
-     - 2.2
+     - 105
+     - 2.1
    * - timing model at FF, with the outputs measured
-     - 402
-     - 2.2
+     - 108
+     - 2.1
    * - constraints of mode ``func``
-     - 258
-     - 2.7
+     - 66
+     - 2.5
    * - constraints of mode ``shift``
-     - 242
-     - 2.4
+     - 63
+     - 2.2
    * - GDS and chain list, copied
-     - 2
+     - under 1
      -
    * - check, flat timing at SS and at FF
-     - 199 and 200
-     - 1.6
+     - 52 and 47
+     - 1.5
    * - check, the models in the wrapper at SS and at FF
-     - 11 each
+     - 4 each
      - 0.2
 
 ``make check-views`` holds the views to the design. The abstract's size
@@ -574,7 +629,8 @@ pins must equal the ports, and its supplies be supply pins. Its setup and
 hold slack at every port must lie within 3 ps of flat timing of the final
 netlist with its parasitics at the same corner, both timed in OpenSTA with
 an ideal clock at the clock pins, every input changing at the clock edge
-and 5 fF on every output.
+and 5 fF on every output. In run r7 the largest difference over the 1,706
+port checks of each corner was 0.0 ps.
 The early model must differ from the late one only in earlier outputs, and
 every output of the FF model must be faster than at SS. Each mode's
 constraints must have the mode's clocks and case analysis and a delay on
@@ -584,21 +640,22 @@ error.
 Limits of what was checked
 --------------------------
 
-* The block is not signed off, and every figure here is run c1's.
+* The block is not signed off, and every figure here is run r7's.
 * The SRAMs have one typical timing view, derated by 10% each way in the
   block's own timing, and stated powers. The block's internal timing
   through them, its power and its drop are therefore estimates.
 * The check compares the timing models with flat timing only at the port
   loads and input edges of the budgets, where the outputs' tables were
-  measured. Other loads were compared once, at 20 fF and SS only (see
-  *Timing models*), and slower input edges not at all.
+  measured. Other loads and slower input edges were not compared for run
+  r7's views.
 * ``lecce_rfe_max.spef`` and ``lecce_rfe_min.spef`` are one extraction, so
   no spread of the interconnect between corners is covered.
 * The abstract carries no antenna data, so the chip's antenna check does
   not see the nets that cross the block's edge.
 * The views' own check tests the abstract against the die of the flow's
   configuration, the pin sides of the floorplan check and the netlist's
-  ports, not against the GDS. LVS and DRC of the block are run c1's, and
-  are open.
+  ports, not against the GDS. LVS and DRC of the block pass in run r7's
+  sign-off.
 * The static drop is valid only for bumps on the feed points above. It was
-  analysed at TT with the stated SRAM powers.
+  analysed at TT with each SRAM at the power of its Liberty view and its
+  stated power.

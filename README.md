@@ -150,6 +150,7 @@ as installed under `$FLOW_HOME` and `$PDK_ROOT`.
 | `make route-markers ITER=N` | the router's own check on the database of its pass N, binned by type, layer, master and place |
 | `make route-trial TRIAL_ODB=... TRIAL_WIN=...` | a few router passes on a window of a stage database, to judge a change before a whole route |
 | `make layout-picture` | the picture at the top of this file, from the final database |
+| `make integration-figures` | the figures of `doc/integration.rst` from the run in `build/` |
 | `make views`, `make check-views` | the hand-off views from the final database into `build/flow/views`, and their check |
 
 `build/` is a link to a folder outside the checkout, made by hand, so a
