@@ -209,6 +209,17 @@ of each run that decided something is listed below the table.
      - 0
      - 0 after 7 router passes; the command's DRC passes
      - 23,101 (sign-off figure)
+   * - r8a
+     - 06c1318
+     - global routing from r7's tree, stopped in its hold repair
+     - 354.0 x 272.2
+     - as r7 up to the tree
+     - +20.0 at the 20 ps margin (global-route parasitics)
+     - 0
+     - -37.8 against a 20 ps margin, not converging; 9,851 endpoints short
+     - not read
+     - not routed
+     - not read
 
 Records
 -------
@@ -255,3 +266,5 @@ Records
 * ``r7_clean_run.rst``: one uninterrupted ``make signoff`` from a clean
   clone; the router ends clean, slack and slew nearly met, the clock tree's
   tail and the stage times.
+* ``r8_repair_margins.rst``: wider repair margins at global routing on
+  r7's tree database; hold at 20 ps does not converge.

@@ -27,9 +27,10 @@ checks passed: `routing` failed only on its pending row, which had nothing
 left to fail and is removed, and `slack`, `clocks` and `electrical` are open
 (on the same layout the verdict now reads SIGNOFF OPEN). The command
 recorded `runs/signoff.csv` in that clone; the file here is that record.
-Commit 06c1318, after r7, aims the global-route stage's repairs 20 ps
-inside setup and hold and 30 ps inside the slew limit; it has not yet been
-through a whole run. Figures marked r5 or c1 are from the earlier sign-off
+Commits 06c1318 and 358af03, after r7, aim the global-route stage's repairs
+20 ps inside setup and 30 ps inside the slew limit; a 20 ps hold margin
+there did not converge (run r8a, stopped) and hold keeps 10 ps. Neither
+has been through a whole run. Figures marked r5 or c1 are from the earlier sign-off
 runs (`runs/r5_clock_nets.rst`, `runs/c1_clean_signoff.rst`).
 
 | Target | Required | Measured | Source | State |
@@ -81,8 +82,12 @@ Open, each in `signoff/pending` with its figure:
 
 * Slack: setup 20 ps short on one bus register read path and hold up to
   13 ps short, mostly inside `u_fft`. Both are the gap between the
-  global-route estimates and extraction; commit 06c1318 aims the stage's
-  repairs 20 ps inside both (not yet through a whole run).
+  global-route estimates and extraction. Commit 358af03 aims the stage's
+  setup repair 20 ps inside (not yet through a whole run); the same margin
+  for hold left 9,851 endpoints short at the estimate and the repair stopped
+  converging on the `u_tone_out` registers, whose setup leaves no room
+  (run r8a, stopped 37 minutes into the stage), so hold needs another
+  approach.
 * Electrical: 3 pins up to 5 ps over the slew limit, behind a hold buffer
   and a placement buffer on long nets; commit 06c1318 repairs to 290 ps.
 * Clocks: the tree's tail. Core-domain skew 168.5 ps against 80 ps, port
