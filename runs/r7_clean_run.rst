@@ -194,3 +194,27 @@ rose from 1.76% to 2.56% on the same grid; its cause is not read yet.
 
 Not checked in this run: the ``lock`` comparison (the clone has no copy of
 the specification's files beside it).
+
+Clock arrival, estimate against extraction
+------------------------------------------
+
+The register clock arrivals of r7's tree database (placement parasitics,
+clock wire at M5's resistance, as the balancing step sees them) were set
+against those of the final database with its extraction, both at SS with
+the flow's constraints (a short OpenSTA script outside the flow, 18,848
+register clock pins)::
+
+   delta (ext-est) mean -42.6 sd 13.5 min -79.2 max 76.2
+   100 latest ext: est mean 639.8 ext mean 666.2
+   100 latest est: est mean 664.9 ext mean 627.1
+
+Extraction is 42.6 ps earlier on average, but with a spread of 13.5 ps and
+tails of 76 ps each way, and the two orderings barely agree: the registers
+that the estimate put latest came out 38 ps earlier, and those latest after
+extraction (57 of the 100 in ``u_tone_out``, then ``u_fq3``, ``u_fq2``,
+``u_feq``, ``u_tm0``) were estimated near the mean. The balancing step
+trims the tree to 72 ps on the estimate, so the extracted skew is set by the
+estimate's error on each branch, largest on the long branches to the east
+edge. Balancing on parasitics closer to the routed tree (global-route
+estimates of the clock nets on their layers, or the clock nets routed and
+extracted first) is the next attempt.
