@@ -220,6 +220,17 @@ of each run that decided something is listed below the table.
      - not read
      - not routed
      - not read
+   * - r8b
+     - 358af03
+     - global routing from r7's tree, then the router (record in progress at landing)
+     - 354.0 x 272.2
+     - as r7 up to the tree
+     - +20.07 at the 20 ps margin (global-route parasitics)
+     - 0
+     - -10.40 (u_tone_out/tone_exp[3], setup and hold on one path)
+     - 0
+     - see the record
+     - not read
 
 Records
 -------

@@ -40,3 +40,23 @@ The ``u_tone_out`` registers receive their clock late (record "Run r7"), so
 their setup leaves no room for hold buffers at that margin. The stage was
 stopped 37 minutes in. Commit 358af03 keeps the 20 ps of setup and the 290
 ps slew limit and returns hold to 10 ps.
+
+r8b: 20 ps of setup, 10 ps of hold, 290 ps of slew
+--------------------------------------------------
+
+Commit 358af03, from the same tree database, at 8 threads. The stage took
+29 minutes (r7: 23)::
+
+   [INFO RSZ-0094] Found 294 endpoints with setup violations.
+       final | ... |   20.036 | ...
+   [INFO RSZ-0046] Found 666 endpoints with hold violations.
+       final |      24 |       1 |            0 |    +0.1% | -10.199 | -60.609 | u_tone_out/tone_exp[3]$_SDFFE_PN0P_/D
+   [INFO RSZ-0034] Found 3 slew violations.
+   [INFO RSZ-0046] Found 17 endpoints with hold violations.
+   [INFO FLW-1063] after the global-routing step: setup 20.07 ps, hold -10.40 ps, slew 5, capacitance 0
+
+Setup holds its 20 ps to the end of the stage (r7: -8.1 ps), and the last
+slew repair found 3 nets (r7: 133) against the tighter limit. Hold at the
+estimate is -10.4 ps on ``u_tone_out/tone_exp[3]`` (r7: -3.9 ps), the
+register whose setup and hold meet on the same path, so the setup margin
+costs that endpoint 6.5 ps of hold.
