@@ -60,3 +60,8 @@ slew repair found 3 nets (r7: 133) against the tighter limit. Hold at the
 estimate is -10.4 ps on ``u_tone_out/tone_exp[3]`` (r7: -3.9 ps), the
 register whose setup and hold meet on the same path, so the setup margin
 costs that endpoint 6.5 ps of hold.
+
+The router ended clean after its seventh pass, as in r7::
+
+   violations = 18404, 1448, 434, 7, 1, 1, 0
+   [INFO DRT-0267] cpu time = 06:34:04, elapsed time = 00:54:47, memory = 33805.25 (MB), peak = 41370.43 (MB)
