@@ -222,12 +222,12 @@ of each run that decided something is listed below the table.
      - not read
    * - r8b
      - 358af03
-     - global routing from r7's tree, then the router and the final database
+     - from r7's tree to the final database, then the command's timing groups
      - 354.0 x 272.2
      - as r7 up to the tree
-     - +20.07 at the 20 ps margin (global-route parasitics)
+     - met (extracted, SS)
      - 0
-     - -10.40 (u_tone_out/tone_exp[3], setup and hold on one path)
+     - -12.7 at FF, 91 endpoints inside u_fft
      - 0
      - 0 after 7 router passes (55 minutes, peak 41.4 GB)
      - not read

@@ -65,3 +65,39 @@ The router ended clean after its seventh pass, as in r7::
 
    violations = 18404, 1448, 434, 7, 1, 1, 0
    [INFO DRT-0267] cpu time = 06:34:04, elapsed time = 00:54:47, memory = 33805.25 (MB), peak = 41370.43 (MB)
+
+The sign-off command's timing groups on r8b's final database (``signoff run
+--only slack,electrical,clocks``, 04:07 to 04:30)::
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 10 pins over; worst ahb_hrdata[3] 0.3394 ns (at most 0.32), ahb_hrdata[16] 0.3372 ns
+   OPEN  slack        30 of 36 items passed
+           fail hold/func/SS: -0.007751 ns, u_fft/hold[2][109]$_DFFE_PP_/QN to u_fft/work[2][141]$_DFFE_PP_/D; 5 of 39862 endpoints miss
+           fail hold/func/FF: -0.012653 ns, ...; 91 of 39862 endpoints miss
+   OPEN  clocks       11 of 16 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r7
+     - r8b
+   * - setup, SS
+     - -20.0 ps, 1 endpoint
+     - met
+   * - hold, SS / TT / FF
+     - -12.6 / -10.6 / -13.1 ps on 10 / 30 / 98 endpoints
+     - -7.8 / -10.4 / -12.7 ps on 5 / 10 / 91 endpoints, inside ``u_fft``
+   * - pins over the slew limit, SS
+     - 3, worst 0.3252 ns
+     - 10, worst 0.3394 ns at the ``ahb_hrdata`` outputs
+   * - port-register skew, SS; clock slew, TT
+     - 87.9 ps; 95.1 ps on 26 pins
+     - 88.1 ps; 97.4 ps on 25 pins
+
+The setup margin closed setup. The new slew misses sit at the bus read
+data outputs, whose pins the flow's repair does not see with the 5 fF load
+of the sign-off constraints; their cause is not read yet. Hold inside
+``u_fft`` is short by the same amount as in r7. r8b is not a whole run (it
+starts from r7's tree database), so its figures do not replace r7's in the
+README.
