@@ -67,7 +67,7 @@ The router ended clean after its seventh pass, as in r7::
    [INFO DRT-0267] cpu time = 06:34:04, elapsed time = 00:54:47, memory = 33805.25 (MB), peak = 41370.43 (MB)
 
 The sign-off command's timing groups on r8b's final database (``signoff run
---only slack,electrical,clocks``, 04:07 to 04:30)::
+--only slack,electrical,clocks``, 04:07 to 04:22)::
 
    OPEN  electrical   11 of 13 items passed
            fail slew/func/SS: 10 pins over; worst ahb_hrdata[3] 0.3394 ns (at most 0.32), ahb_hrdata[16] 0.3372 ns
@@ -96,8 +96,7 @@ The sign-off command's timing groups on r8b's final database (``signoff run
      - 88.1 ps; 97.4 ps on 25 pins
 
 The setup margin closed setup. The new slew misses sit at the bus read
-data outputs, whose pins the flow's repair does not see with the 5 fF load
-of the sign-off constraints; their cause is not read yet. Hold inside
+data outputs (``ahb_hrdata``); their cause is not read yet. Hold inside
 ``u_fft`` is short by the same amount as in r7. r8b is not a whole run (it
 starts from r7's tree database), so its figures do not replace r7's in the
 README.
