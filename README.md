@@ -83,7 +83,10 @@ Open, each in `signoff/pending` with its figure:
 * Slack: setup 20 ps short on one bus register read path and hold up to
   13 ps short, mostly inside `u_fft`. Both are the gap between the
   global-route estimates and extraction. Commit 358af03 aims the stage's
-  setup repair 20 ps inside (not yet through a whole run); the same margin
+  setup repair 20 ps inside; from r7's tree database (run r8b, not a whole
+  run, `runs/r8_repair_margins.rst`) it met setup, left hold inside `u_fft`
+  as it was, and put 10 pins over the slew limit at the `ahb_hrdata`
+  outputs (worst 0.3394 ns, cause not read); the same margin
   for hold left 9,851 endpoints short at the estimate and the repair stopped
   converging on the `u_tone_out` registers, whose setup leaves no room
   (run r8a, stopped 37 minutes into the stage), so hold needs another
