@@ -3,12 +3,13 @@ source [file join $::env(RFE_FLOW) grt_layers.tcl]
 # Run r7's sign-off, on extracted parasitics, missed setup by 20 ps on a
 # path that this stage read at -8 ps, and slew by up to 5 ps on nets behind
 # buffers (0.3252 ns against 0.32). This stage's repairs, its own and those
-# of flow/post_global_route.tcl, therefore aim 20 ps inside setup and 30 ps
-# inside the slew limit. Hold keeps the flow's 10 ps: with 20 ps (run r8a)
+# of flow/post_global_route.tcl, therefore aim 20 ps inside setup and 50 ps
+# inside the slew limit: with 30 ps (run r8b) three pins that this stage held
+# under 0.29 ns still read 0.325 to 0.327 ns after extraction, 12% more. Hold keeps the flow's 10 ps: with 20 ps (run r8a)
 # the repair found 9,851 endpoints short instead of 631 and stopped
 # converging on the u_tone_out registers, whose setup leaves no room.
 set ::env(SETUP_SLACK_MARGIN) 20
-set_max_transition 290 [current_design]
+set_max_transition 270 [current_design]
 
 # Repair after global routing legalizes its buffers with the placer's default
 # reach of 500 sites and 100 rows. In run r5 one of 723 hold buffers, for the
