@@ -16,6 +16,11 @@ foreach net [$block getNets] {
 }
 utl::info FLW 1050 "non-default rule taken off $ndr_nets clock nets"
 
+# both halves of each tree taken from one point at the end of the port wire
+source [file join $::env(RFE_FLOW) cts_root.tcl]
+rfe_gather_root core_clk
+rfe_gather_root fab_clk
+
 source [file join $::env(RFE_FLOW) cts_gates.tcl]
 source [file join $::env(RFE_FLOW) cts_clone.tcl]
 
