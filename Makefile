@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/lecce_rfe.toml
 
-.PHONY: all ci ci-function ci-flow model-test vectors bench mutants early lock signoff own-checks integration-figures
+.PHONY: all ci ci-function ci-flow model-test vectors bench mutants early lock signoff release own-checks integration-figures
 
 all: ci
 
@@ -43,6 +43,13 @@ signoff: finish
 
 own-checks:
 	scripts/own_checks.sh $(SIGNOFF_OUT) $(OWN_CHECKS)
+
+# The release bars on the layout that make signoff built and recorded; it
+# rebuilds nothing, and its figures are held to runs/signoff.csv.
+release:
+	mkdir -p build/signoff
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D run=$(RFE_FLOW_WORK) -j 8 --release --out build/signoff/release \
+	  2>&1 | tee build/signoff/release.log
 
 # the figures of doc/integration.rst from a finished make signoff
 integration-figures:

@@ -27,6 +27,18 @@ log_cmd global_route -start_incremental
 log_cmd detailed_placement
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold.rpt
+log_cmd estimate_parasitics -global_routing
+
+# The hold buffers of that repair can drive long nets: run r7's worst slew
+# pin at sign-off (u_lb3/_099_/B, 0.3252 ns) sat behind one (HB4xp67), and
+# run k1 left 8 nets over this stage's 270 ps after it. Slew and capacitance
+# are repaired once more, last.
+log_cmd repair_design -cap_margin 20
+global_connect
+log_cmd global_route -start_incremental
+log_cmd detailed_placement
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_slew.rpt
 check_placement -verbose
 log_cmd estimate_parasitics -global_routing
 utl::info FLW 1063 "after the global-routing step: setup [format %.2f [sta::worst_slack -max]] ps, hold [format %.2f [sta::worst_slack -min]] ps, slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
