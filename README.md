@@ -152,6 +152,7 @@ as installed under `$FLOW_HOME` and `$PDK_ROOT`.
 | `make bench`, `make mutants` | the sign-off command's bench, with or without mutants |
 | `make synth` ... `make place`, `make cts`, `make route`, `make finish` | the flow, each stage saved under `build/flow` |
 | `make signoff` | the flow to GDS, the sign-off command, the own checks and a summary |
+| `make release` | the sign-off command's release bars on the layout that `make signoff` built, into `build/signoff/release` |
 | `make check-floorplan`, `check-clock-final`, `check-vt` | utilization, outline, pin sides, layers, core-domain skew, SLVT share |
 | `make scan-shift`, `make reset-sim` | the scan shift simulation and the four-state reset simulation |
 | `make place-report`, `make ir-drop`, `make layout-image` | reports of the placed design |
