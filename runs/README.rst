@@ -227,9 +227,42 @@ of each run that decided something is listed below the table.
      - as r7 up to the tree
      - met (extracted, SS)
      - 0
-     - -12.7 at FF, 91 endpoints inside u_fft
+     - -12.7 at FF on 91 endpoints, 42 of them inside u_fft (the worst among them), 17 from tone_ready
      - 0
      - 0 after 7 router passes (55 minutes, peak 41.4 GB)
+     - not read
+   * - r9
+     - 8c31fb1
+     - make signoff from a clean clone; stopped itself in the tree stage (RSZ-3009, a marked input port buffer)
+     - 354.0 x 272.2
+     - not read
+     - +0.5 at the tree's setup repair
+     - not read
+     - stopped in the hold repair
+     - not routed
+     - not routed
+     - not read
+   * - t1
+     - a6381f7 (trial)
+     - the tree stage from r9's placement, input port buffers free
+     - 354.0 x 272.2
+     - as r9 up to the tree
+     - +1.9 at the tree
+     - 0
+     - +10.0 at the tree's margin
+     - not routed
+     - not routed
+     - not read
+   * - k1
+     - 2925249 (trial, earlier copy)
+     - from r7's placement through the tree, routing and the command's timing groups
+     - 354.0 x 272.2
+     - as r7 up to the tree
+     - met (extracted, SS)
+     - 0
+     - -14.6 at FF (64 endpoints, tone_ready to u_tone_out); -3.3 at SS, -4.4 at TT
+     - 0
+     - 0 after 7 router passes (53 minutes, peak 42.0 GB)
      - not read
 
 Records
@@ -279,3 +312,9 @@ Records
   tail and the stage times.
 * ``r8_repair_margins.rst``: wider repair margins at global routing on
   r7's tree database; hold at 20 ps does not converge.
+* ``k1_clock_stages.rst``: the tree's clock arrivals on one database with
+  the placement estimate and with extraction, stage by stage; the split of
+  the tree's halves on the clock port's net, and routed detours.
+* ``r9_ports_and_root.rst``: port buffers in BUFx4 (run r9 and trial t1),
+  and the register tree's delay chain gathered at the far end of the clock
+  port's net (trial k1, through routing and the timing groups).

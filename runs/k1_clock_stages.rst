@@ -65,11 +65,18 @@ What it shows
 Consequences
 ------------
 
-* ``flow/cts_root.tcl`` (in the tree stage) gathers
-  the register tree's delay buffers beside the gated tree's root buffer
-  (``flow/cts_root.tcl``), so that the long port wire is common to both
-  halves and its error moves both alike. The balancing step then takes the
-  gates to the registers' new arrival.
+* ``flow/cts_root.tcl``, in the tree stage, gathers the register tree's
+  delay buffers beside the gated tree's root buffer, so that the long port
+  wire is common to both halves and its error moves both alike. The
+  balancing step then takes the gates to the registers' new arrival. In
+  trial k1 (record "Runs r9, t1 and k1") this took hold inside ``u_fft`` at
+  FF from 42 endpoints and -142 ps in all to 19 and -52 ps, and hold at SS
+  and TT to -3.3 and -4.4 ps.
+* The estimate's error by unit, against the registers' mean error, is
+  largest for ``u_tone_out`` (+28.4 ps, 298 registers), ``u_fq3`` (+14.8)
+  and ``u_tm1`` (+11.6); the estimate had put ``u_tone_out`` 10.6 ps after
+  the registers' mean, and extraction puts it 39.0 ps after. These are the
+  port registers over their bound in the clock check.
 * Routed detours are not in any estimate before detailed routing. Balancing
   on them needs the routed clock nets, which the router here only gives at
   the end of the flow (``runs/e1_route_eco.rst``). This is left open.

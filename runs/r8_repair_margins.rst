@@ -87,7 +87,7 @@ The sign-off command's timing groups on r8b's final database (``signoff run
      - met
    * - hold, SS / TT / FF
      - -12.6 / -10.6 / -13.1 ps on 10 / 30 / 98 endpoints
-     - -7.8 / -10.4 / -12.7 ps on 5 / 10 / 91 endpoints, inside ``u_fft``
+     - -7.8 / -10.4 / -12.7 ps on 5 / 10 / 91 endpoints; the worst inside ``u_fft`` (at FF 42 of the 91, and 17 from ``tone_ready``)
    * - pins over the slew limit, SS
      - 3, worst 0.3252 ns
      - 10, worst 0.3394 ns at the ``ahb_hrdata`` outputs
@@ -96,7 +96,9 @@ The sign-off command's timing groups on r8b's final database (``signoff run
      - 88.1 ps; 97.4 ps on 25 pins
 
 The setup margin closed setup. The new slew misses sit at the bus read
-data outputs (``ahb_hrdata``); their cause is not read yet. Hold inside
+data outputs (``ahb_hrdata``), behind output port buffers that setup repair
+had sized down to the hold cell HB1xp67 (read later: record "Runs r9, t1
+and k1"). Hold inside
 ``u_fft`` is short by the same amount as in r7. r8b is not a whole run (it
 starts from r7's tree database), so its figures do not replace r7's in the
 README.
