@@ -70,10 +70,11 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Port buffers: a named master, since the free hold cells were chosen
-# otherwise (flow/post_global_place.tcl).
+# Port buffers: a named master. Without one, buffer_ports took the hold cell
+# HB3xp67, which is left free for hold repair, for 788 of the 805 port
+# buffers of run r7 (flow/post_global_route.tcl takes the outputs back).
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx4_ASAP7_75t_L
-export POST_GLOBAL_PLACE_TCL  = $(RFE_FLOW)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(RFE_FLOW)/connect_supplies.tcl
 export POST_RESIZE_TCL        = $(RFE_FLOW)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(RFE_FLOW)/post_detail_place.tcl
 
