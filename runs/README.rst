@@ -264,6 +264,17 @@ of each run that decided something is listed below the table.
      - 0
      - 0 after 7 router passes (53 minutes, peak 42.0 GB)
      - not read
+   * - r10
+     - 9086816
+     - make signoff from a clean clone; stopped itself in the global-route stage (RSZ-3006, a marked output port buffer as a load)
+     - 354.0 x 272.2
+     - not read
+     - not read
+     - not read
+     - +10.0 at the tree (as t1)
+     - not read
+     - not routed
+     - not read
 
 Records
 -------
@@ -315,6 +326,6 @@ Records
 * ``k1_clock_stages.rst``: the tree's clock arrivals on one database with
   the placement estimate and with extraction, stage by stage; the split of
   the tree's halves on the clock port's net, and routed detours.
-* ``r9_ports_and_root.rst``: port buffers in BUFx4 (run r9 and trial t1),
+* ``r9_ports_and_root.rst``: port buffers in BUFx4 (runs r9 and r10 and trial t1),
   and the register tree's delay chain gathered at the far end of the clock
   port's net (trial k1, through routing and the timing groups).

@@ -121,3 +121,28 @@ in the stage record.
 Decision: run r10, a clean run of commit 9086816, takes the output-buffer
 mark (a6381f7), the gathering (2925249) and the last slew repair of the
 global-route stage (bb056ce).
+
+Run r10
+-------
+
+Run r10 was ``make signoff`` from a fresh clone of commit 9086816. It
+passed the tree stage as trial t1 did and stopped itself in the
+global-route stage's first slew repair::
+
+   [ERROR ODB-1211] Load pin output701/A is dont_touch ...
+   RSZ-3006
+
+The output port buffers marked at global placement (a6381f7) were loads
+that the slew repair wanted to move behind a new buffer; a marked load
+stops the repair as a marked driver stopped it in r9. The machine was
+replaced after the run and its logs were lost with it; the two lines above
+are what was read from them.
+
+Fix (commit 8a62065): no port buffer is marked. The global-route stage
+takes every output port buffer that repair left on a hold cell (HB*) back
+to ``BUFx4_ASAP7_75t_L`` after its last timing repair and before its last
+slew repair, with ``swapMaster`` on the database, and the legalization
+and incremental route that follow see the new master. On a one-cell netlist
+the step swapped ``HB1xp67`` to ``BUFx4`` and failed with FLW-1076 when its
+master name was spoiled. The decision goes to run r11, a clean run of that
+commit.
