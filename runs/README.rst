@@ -275,6 +275,17 @@ of each run that decided something is listed below the table.
      - not read
      - not routed
      - not read
+   * - r11
+     - 8a62065
+     - uninterrupted make signoff from a clean clone (SIGNOFF FAIL, 24 checks passed; rtl failed; slack, clocks, electrical open)
+     - 354.0 x 272.2
+     - 156,336 placed
+     - +2.8 (extracted, SS)
+     - 0
+     - -13.0 at FF, 82 endpoints, the worst at SRAM inputs; -1.1 at TT
+     - 0
+     - 0 after 7 router passes (1 h 30 min, peak 42.1 GB); the command's DRC passes
+     - 23,013 (sign-off figure)
 
 Records
 -------
@@ -329,3 +340,7 @@ Records
 * ``r9_ports_and_root.rst``: port buffers in BUFx4 (runs r9 and r10 and trial t1),
   and the register tree's delay chain gathered at the far end of the clock
   port's net (trial k1, through routing and the timing groups).
+* ``r11_clean_run.rst``: one uninterrupted ``make signoff`` from a clean
+  clone with the gathered tree root and the port buffers in BUFx4; setup
+  and port-register skew met, hold at FF, the rtl check's new failure, and
+  the stage times.

@@ -7,7 +7,7 @@ AHB-Lite register interface on its own clock, and a 256-bit downstream bus
 that passes through in two fixed stages. It is hardened flat on ASAP7 at
 1.125 GHz with ten SRAM macros, as the level and top module `lecce_rfe`.
 
-![layout of run r7 after detailed routing, M1 to M7 shown](doc/images/layout.png)
+![layout of run r11 after detailed routing, M1 to M7 shown](doc/images/layout.png)
 
 ## Status
 
@@ -17,97 +17,91 @@ SIGNOFF PASS counts. The RTL is frozen at commit 29efbef with its outline (see
 memories' bus lane and word in their wrappers, for the reason its message
 gives, with no change of latency.
 
-The figures below come from run r7 (`runs/r7_clean_run.rst`): one
-uninterrupted `make signoff` from a fresh clone of commit 61e31d7, with
+The figures below come from run r11 (`runs/r11_clean_run.rst`): one
+uninterrupted `make signoff` from a fresh clone of commit 8a62065, with
 committed settings only, at 8 threads and with no swap file on the
-machine. The flow took 1 h 42 min to the final database (router 48
-minutes, peak 41.4 GB) and the sign-off command 49 minutes with the own
-checks beside it, 2 h 33 min in all. The command ended SIGNOFF FAIL with 23
-checks passed: `routing` failed only on its pending row, which had nothing
-left to fail and is removed, and `slack`, `clocks` and `electrical` are open
-(on the same layout the verdict now reads SIGNOFF OPEN). The command
-recorded `runs/signoff.csv` in that clone; the file here is that record.
-Commits 06c1318 and 358af03, after r7, aim the global-route stage's repairs
-20 ps inside setup and 30 ps inside the slew limit; a 20 ps hold margin
-there did not converge (run r8a, stopped) and hold keeps 10 ps. Neither
-has been through a whole run. Figures marked r5 or c1 are from the earlier sign-off
-runs (`runs/r5_clock_nets.rst`, `runs/c1_clean_signoff.rst`).
+machine. The flow took 3 h 10 min to the final database (router 1 h 30 min,
+peak 42.1 GB) and the sign-off command 1 h 22 min with the own checks beside
+it, 4 h 32 min in all. The command ended SIGNOFF FAIL with 24 checks passed:
+`rtl` failed, and `slack`, `clocks` and `electrical` are open. The own checks
+pass but for the core-domain skew. The command recorded `runs/signoff.csv`
+in that clone; the file here is that record. Figures marked r7, r5 or c1
+are from the earlier sign-off runs (`runs/r7_clean_run.rst`,
+`runs/r5_clock_nets.rst`, `runs/c1_clean_signoff.rst`).
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| core clock, slow corner (SS, 5% OCV, 27 ps) | 889 ps | r7: setup -20.0 ps at SS in mode func on 1 of 39,921 endpoints (`u_regs/fq_bus_lane[2]` to `u_regs/bus_rdata[0]`), extracted; global routing read it at -8.1 ps. r5: -7.2 ps, c1: -149.4 ps on 491 endpoints | r7 sign-off command | open |
-| hold, every corner | 0 ps | r7: -12.6 ps at SS, -10.6 ps at TT, -13.1 ps at FF on 10, 30 and 98 endpoints, mostly inside `u_fft`, and at FF 8 from `tone_ready` by at most 2.7 ps; 6,945 hold buffers in the final netlist. r5: -40.2 to -60.9 ps at `tone_ready`; c1: -139.0 ps | r7 sign-off command | open |
-| slew and capacitance | Liberty and SDC limits | r7: 3 pins over 0.32 ns at SS, worst 0.3252 ns at `u_lb3/_099_/B` behind a hold buffer; no capacitance miss; every scan port buffered. r5: 233 pins, worst 0.62 ns, 8 unbuffered scan ports; c1: 1,153 pins, worst 1.249 ns | r7 sign-off command | open |
+| core clock, slow corner (SS, 5% OCV, 27 ps) | 889 ps | r11: setup +2.8 ps at SS in mode func, extracted; global routing read +20.1 ps. r7: -20.0 ps on 1 endpoint, c1: -149.4 ps on 491 | r11 sign-off command | met |
+| hold, every corner | 0 ps | r11: met at SS (+10.0 ps); -1.1 ps at TT on 2 endpoints inside `u_fft`; -13.0 ps at FF on 82 endpoints, the worst at SRAM inputs (`u_fft/tm_wr_data[84]` to `u_tm1/u_ram`). r7: -13.1 ps at FF on 98; c1: -139.0 ps | r11 sign-off command | open |
+| slew and capacitance | Liberty and SDC limits | r11: 3 pins over 0.32 ns at SS, worst 0.345 ns at `u_feq/coef_first[172]`; no capacitance miss. r7: 3 pins, worst 0.3252 ns; c1: 1,153 pins, worst 1.249 ns | r11 sign-off command | open |
 | drain of four lines after a symbol's last sample | at most 18,000 cycles | 15,362 cycles | bench `workload` | met |
-| bench runs on the RTL | all pass, at most 12 runs under 40 s | 12 runs (16 items) pass on r7 | r7 sign-off command | met |
-| power on the sustained workload | figure only | r7: 121.2 mW with the stated macro powers (r5: 120.1 mW) | r7 sign-off command | computed |
-| gate-level simulation | every run on both netlists from four starts | passes on the synthesized and the final netlist (24 of 24 items) | r7 sign-off command | met |
-| mutants caught | bars of the sign-off command | both items pass; two survivors shown unobservable at the ports | r7 sign-off command | met |
-| coverage of lines and branches | 90% | all three items pass | r7 sign-off command | met |
-| RTL against the netlist, register by register | the `rtl` check | passes on r7's final netlist, 7 of 7 items (6 of 59,231 compare points rest on random runs) | r7 sign-off command | met |
-| size | limit file: 142,000 planned | 147,419 synthesized (at most 1.5 times the plan; the size check passes) | r7 sign-off command | met for the limit; about 2.9 times the 50,000 of the requirements |
-| equivalence, crossings, structure | proved | equiv (6 of 6), crossings (6 of 6) and structure (7 of 7) pass | r7 sign-off command | met |
-| starting utilization | 52% | r7: 53.8% (c1: 52.0%) | `make check-floorplan` | met |
+| bench runs on the RTL | all pass, at most 12 runs under 40 s | 12 runs (16 items) pass on r11 | r11 sign-off command | met |
+| power on the sustained workload | figure only | r11: 121.3 mW with the stated macro powers (r7: 121.2 mW) | r11 sign-off command | computed |
+| gate-level simulation | every run on both netlists from four starts | passes on the synthesized and the final netlist | r11 sign-off command | met |
+| mutants caught | bars of the sign-off command | both items pass; two survivors shown unobservable at the ports | r11 sign-off command | met |
+| coverage of lines and branches | 90% | 98.3% of lines, 98.1% of branches | r11 sign-off command | met |
+| RTL against the netlist, register by register | the `rtl` check | r11: fails, 4 of 6 items: 745 of 18,989 registers and 536 of 1,814 macro inputs differ, 98 RTL registers and 26 netlist registers without a partner (`u_load.lb_rd_en[0]` against the RTL's `lb_rd_en`); cause not read. r7: passed on the same RTL and synthesis script | r11 sign-off command | open |
+| size | limit file: 142,000 planned | 147,419 synthesized (at most 1.5 times the plan; the size check passes) | r11 sign-off command | met for the limit; about 2.9 times the 50,000 of the requirements |
+| equivalence, crossings, structure | proved | pass | r11 sign-off command | met |
+| starting utilization | 52% | r7: 53.8% (c1: 52.0%); not read in r11 | `make check-floorplan` | met |
 | outline | 358.29 x 276.48 um die (goal `die_area_um2`) | 358.29 x 276.48 um, 99,060 um2; core 353.97 x 272.16 um, 1.30:1 | `flow/config.mk`; the goals pass | met |
-| SLVT share of cells | at most 32% | r7: 12.4% of the final database's cells (19,465 SLVT) | `make check-vt` | met |
-| pins by edge | as the specification | 856 signal pins on their edges | r7, `make check-floorplan` | met |
-| signal layers M1 to M7, power on M8 and M9 only | as stated | signals M2 to M7, no signal on M8 or M9 | r7, `make check-floorplan` | met |
-| core-domain skew | at most 80 ps | r7: 168.5 ps (547.6 to 716.0 ps, extracted, SS; the registers' 1st to 99th percentile inside 70 ps, the tail in `u_tone_out`, `u_fq3`, `u_tm0` and `u_feq`). r5: 133.2 ps; c1: 264.0 ps on the stock tree | `make check-clock-final` | open |
-| clock slew and port-register skew | 60 ps at TT; 44.5 ps | r7: clock slew 95.1 ps at TT on 26 of 18,848 register clock pins (worst `u_fq3/rd_data[151]`); port-register skew 87.9 ps at SS, 114 of 744 port registers over, the latest `u_tone_out/spare_valid`. r5: 157.7 ps on 17 pins; 86.6 ps, 44 over | r7 sign-off command | open |
-| detailed routing | no violation | r7: 0 after the router's seventh pass (18,282 after the first), 48 minutes, peak 41.4 GB without swap; the command's routing items pass. r5: 3 left at abutted macro columns, c1: 42,685 after one pass | r7 router and sign-off command | met |
-| static IR drop per rail | at most 3% | r7: 1.73% on VDD, 2.56% on VSS (worst near `clkrep_far_18` at x 33.8 um; r5: 1.76% on the same grid, the rise not yet read) | r7 sign-off command | met |
-| LVS | every pin and port on its database net | passes, 7 of 7 items | r7 sign-off command | met |
-| DRC | no class of error beyond a stock block's | passes on the drawn windows (258 rules) | r7 sign-off command | met on the drawn windows |
-| scan | 15 + 1 chains, shift simulation | 16 chains (18,838 flip-flops), restitched after the tree, shift on r7's final netlist | `make scan-shift` | met |
-| four-state reset simulation | no control output unknown after reset | passes on r7's final netlist | `make reset-sim` | met |
-| hand-off views and their check | LEF, Liberty at SS and FF, netlist, SPEF, SDC; check seen to fail once | built from r7's final database by `make signoff`; the check passes, and fails on a spoiled LEF and Liberty (`check-views-bad`) | `make views check-views check-views-bad` | built, release pending |
-| flow time | one uninterrupted run within about five hours | 2 h 33 min (r7) | r7 | met |
+| SLVT share of cells | at most 32% | r11: 12.5% (19,580 SLVT) | `make check-vt` | met |
+| pins by edge | as the specification | 856 signal pins on their edges | r11, `make check-floorplan` | met |
+| signal layers M1 to M7, power on M8 and M9 only | as stated | signals M2 to M7, no signal on M8 or M9 | r11, `make check-floorplan` | met |
+| core-domain skew | at most 80 ps | r11: 135.8 ps (519.9 to 655.7 ps, extracted, SS, latest `u_feq/update_pair[508]`). r7: 168.5 ps; r5: 133.2 ps; c1: 264.0 ps on the stock tree | `make check-clock-final` | open |
+| clock slew and port-register skew | 60 ps at TT; 44.5 ps | r11: clock slew 94.8 ps at TT on 55 of 18,848 register clock pins (worst `u_ahb/hrdata[20]`); port-register skew 44.3 ps at SS, passes. r7: 95.1 ps on 26 pins; 87.9 ps, 114 over | r11 sign-off command | clock slew open, port skew met |
+| detailed routing | no violation | r11: 0 after the router's seventh pass (18,556 after the first), 1 h 30 min, peak 42.1 GB without swap; the command's routing items pass. r7: 0 in 48 minutes | r11 router and sign-off command | met |
+| static IR drop per rail | at most 3% | r11: 1.67% on VDD (11.7 mV), 2.62% on VSS (18.3 mV); r7: 1.73% on VDD, 2.56% on VSS. VSS is fed at 54 points to VDD's 63, none above y 240 um; the grid's straps and vias of the two rails are nearly equal in number (r11's floorplan). The rise of VSS from r5's 1.76% is not read | r11 sign-off command | met |
+| LVS | every pin and port on its database net | passes, 7 of 7 items | r11 sign-off command | met |
+| DRC | no class of error beyond a stock block's | passes on the drawn windows | r11 sign-off command | met on the drawn windows |
+| scan | 15 + 1 chains, shift simulation | 16 chains (18,838 flip-flops), restitched after the tree, shift on r11's final netlist | `make scan-shift` | met |
+| four-state reset simulation | no control output unknown after reset | passes on r11's final netlist | `make reset-sim` | met |
+| hand-off views and their check | LEF, Liberty at SS and FF, netlist, SPEF, SDC; check seen to fail once | built from r11's final database by `make signoff`; the check passes, and fails on a spoiled LEF and Liberty (`check-views-bad`) | `make views check-views check-views-bad` | built, release pending |
+| flow time | one uninterrupted run within about five hours | 4 h 32 min (r11; r7: 2 h 33 min, router 48 against 90 minutes, cause not read) | r11 | met |
 
 ## What is closed and what is open
 
-Closed in this pass: the router ends clean, and the whole flow with the
-sign-off command runs uninterrupted from a clean clone in 2 h 33 min on
-this machine without a swap file. Repair after routing was tried on r5's
-routed database (`runs/e1_route_eco.rst`): the repairs took minutes, but
-this router then routed every net again over the standing wires, so the
-flow repairs ahead of the router instead. The global-route stage now
-buffers the scan ports before its first route, and repairs slew and hold
-once more after its own timing repair (commit 61e31d7). Against r5 that took
-the slew misses from 233 pins to 3 that are 1.5% over, the hold misses at
-`tone_ready` from 61 ps to 2.7 ps, and every scan port has its buffer. The
-0.288 um gap in each macro column removed the router's last three
-violations.
+Closed in run r11: setup (+2.8 ps at SS, from r7's -20.0 ps) after the
+global-route stage's repair aims 20 ps inside; port-register skew (44.3 ps
+against 44.5 ps, from 87.9 ps) after the register tree's delay chain was
+gathered beside the gated tree's root at the end of the clock port's long
+net (commit 2925249); the router ends clean; and the whole flow with the
+sign-off command runs uninterrupted from a clean clone in 4 h 32 min on
+this machine without a swap file. The output port buffers are BUFx4
+(`BUFFER_PORTS_ARGS`), and the global-route stage takes back any that
+repair leaves on a hold cell. Marking them do-not-touch stopped repair in
+runs r9 and r10 (`runs/r9_ports_and_root.rst`).
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure, but for `rtl`:
 
-* Slack: setup 20 ps short on one bus register read path and hold up to
-  13 ps short, mostly inside `u_fft`. Both are the gap between the
-  global-route estimates and extraction. Commit 358af03 aims the stage's
-  setup repair 20 ps inside; from r7's tree database (run r8b, not a whole
-  run, `runs/r8_repair_margins.rst`) it met setup, left hold inside `u_fft`
-  as it was, and put 10 pins over the slew limit at the `ahb_hrdata`
-  outputs (worst 0.3394 ns, cause not read); the same margin
-  for hold left 9,851 endpoints short at the estimate and the repair stopped
-  converging on the `u_tone_out` registers, whose setup leaves no room
-  (run r8a, stopped 37 minutes into the stage), so hold needs another
-  approach.
-* Electrical: 3 pins up to 5 ps over the slew limit, behind a hold buffer
-  and a placement buffer on long nets; commit 06c1318 repairs to 290 ps.
-* Clocks: the tree's tail. Core-domain skew 168.5 ps against 80 ps, port
-  registers 87.9 ps against 44.5 ps, clock slew 95.1 ps against 60 ps on
-  26 pins. Three attempts stand: the stock tree (c1, 264 ps), the balancing
-  step with gates cloned beside their registers (r5, 133.2 ps, 48% of the
-  clock wire on M2 and M3), and clock nets on M4 to M7 (r7, 168.5 ps,
-  clock slew down from 157.7 to 95.1 ps). The registers' 1st to 99th
-  percentile lies inside 70 ps; the tail is the tone link's and the memory
-  wrappers' registers at the east edge, on the tree's longest branches,
-  whose extracted delay the estimate after the tree does not see.
-* The VSS drop rose from 1.76% to 2.56% between r5 and r7 on the same
-  grid; it passes, and its cause is not read yet.
-* The scan flip-flop's M2 layout: SDFHx4 would take a fifth to a third of
-  the first pass's markers off at about 1.4 points of starting
-  utilization; with the router now clean in 48 minutes, it is not needed.
-* Release 1.0 waits for closure.
+* RTL against the netlist: the `rtl` check fails in r11 (745 registers and
+  536 macro inputs differ, 98 RTL registers without a partner) on the RTL
+  and synthesis script that passed it in r7. The netlist's register names
+  differ from r7's (`u_load.lb_rd_en[0]` to `[3]` against the RTL's
+  `lb_rd_en`). The machine and its tools are newly installed. Which tool
+  changed, and how, has not been read, so the check has no pending row.
+* Hold: -13.0 ps at FF on 82 endpoints and -1.1 ps at TT on 2. The worst
+  paths end at SRAM inputs, whose views are typical only. Global routing
+  repairs hold to 10 ps on estimated wires. A 20 ps margin there did not
+  converge (run r8a).
+* Electrical: 3 pins up to 25 ps over the 0.32 ns slew limit in `u_feq`,
+  after the global-route stage found none over 270 ps on estimated wires.
+* Clocks: core-domain skew 135.8 ps against 80 ps, and clock slew 94.8 ps
+  against 60 ps on 55 pins. Four attempts stand: the stock tree (c1,
+  264 ps), the balancing step with gates cloned beside their registers
+  (r5, 133.2 ps), clock nets on M4 to M7 (r7, 168.5 ps) and the gathered
+  root (r11, 135.8 ps). What limits it: the tree is balanced on estimated
+  wires, and routing puts detours on the branches that cross the macro
+  columns. On one database the `u_tone_out` registers arrive 10.6 ps after
+  the mean on the estimate and 39.0 ps after it when extracted
+  (`runs/k1_clock_stages.rst`).
+* The router took 1 h 30 min in r11, against 48 to 55 minutes in r7, r8b
+  and k1, with the same course of violations. The cause has not been read.
+* The VSS drop (2.62%) passes. It stays above VDD's (1.67%). VSS has 54
+  feed points to VDD's 63, with none above y 240 um. Its rise from r5's
+  1.76% has not been read.
+* Release 1.0 waits for closure. `make release` has not been run on r11's
+  layout.
 * Size: 147,419 synthesized cells are about 2.9 times the requirements'
   50,000 (see *Size* in the specification).
 * Two surviving mutants are shown unobservable at the ports
