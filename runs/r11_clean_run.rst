@@ -131,5 +131,9 @@ inputs, 35 undecided registers, 2 that differ and 124 without a partner.
 The RTL's ``lb_rd_en`` and ``u_load.line_held`` stand against
 ``u_load.lb_rd_en[0]`` to ``[3]`` and ``u_load.line_held[0]`` in the
 netlist, so the register names kept through synthesis differ from r7's.
-The machine and its tool installation are new; which tool changed and how
+In the synthesized netlist (``1_2_yosys.v``) these flip-flops stand at the
+top level as ``lb_rd_en[0]$_SDFFE_PN0P_`` to ``[3]`` and
+``line_held[0]$_SDFFE_PN0P_``, named after the top level's nets, while the
+RTL's registers are in ``u_load``; r7's synthesized netlist is no longer
+at hand to compare. The machine and its tool installation are new; which tool changed and how
 was not read. The check stays failed and is not on the pending list.

@@ -78,7 +78,10 @@ Open, each in `signoff/pending` with its figure, but for `rtl`:
   536 macro inputs differ, 98 RTL registers without a partner) on the RTL
   and synthesis script that passed it in r7. The netlist's register names
   differ from r7's (`u_load.lb_rd_en[0]` to `[3]` against the RTL's
-  `lb_rd_en`). The machine and its tools are newly installed. Which tool
+  `lb_rd_en`). In r11's synthesized netlist these flip-flops stand at the
+  top level as `lb_rd_en[0]$_SDFFE_PN0P_` to `[3]` and
+  `line_held[0]$_SDFFE_PN0P_`, named after the top level's nets, while the
+  RTL's registers are in `u_load`. The machine and its tools are newly installed. Which tool
   changed, and how, has not been read, so the check has no pending row.
 * Hold: -13.0 ps at FF on 82 endpoints and -1.1 ps at TT on 2. The worst
   paths end at SRAM inputs, whose views are typical only. Global routing
