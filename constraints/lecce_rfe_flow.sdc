@@ -27,3 +27,13 @@ source $rfe_sdc_dir/ports_ahb.tcl
 source $rfe_sdc_dir/ports_test.tcl
 source $rfe_sdc_dir/ports_reset.tcl
 source $rfe_sdc_dir/exceptions.tcl
+
+# Flow only: 20 ps more hold margin at the SRAM inputs. Run r11 missed hold at
+# FF by up to 13 ps after extraction on paths into the SRAMs (u_tm1 and u_tm0
+# from u_fft, u_lb3 from u_ingest3 and u_load) that repair after global
+# routing had left 10 ps inside. Run r7's comparison of clock arrivals put the
+# memory wrappers among the registers whose extracted clock comes latest
+# against the estimate, which delays the capture edge at the macro. A clock
+# uncertainty on a pin replaces the clock's own, so it is the 8 ps of
+# clocks_func.tcl plus 20. The sign-off modes keep 8 ps.
+set_clock_uncertainty -hold 28 [get_pins {u_lb*/u_ram/clk u_tm*/u_ram/clk u_fq*/u_ram/clk}]
