@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/lecce_rfe.toml
 
-.PHONY: all ci ci-function ci-flow model-test vectors bench mutants early lock signoff release own-checks integration-figures
+.PHONY: all ci ci-function ci-flow model-test vectors bench mutants early lock signoff release own-checks integration-figures rtl-alone
 
 all: ci
 
@@ -31,15 +31,23 @@ SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS = check-floorplan check-floorplan-bad check-clock-final check-clock-bad check-vt check-vt-bad \
   reset-sim reset-sim-bad scan-shift scan-shift-bad check-views check-views-bad
 
-# The own checks run beside the command, on the same final database, and the
-# summary follows once both have ended.
+# The own checks follow the command on the same final database, and the
+# summary follows them. In run r12 they ran beside the command, and its rtl
+# check then took another course (a second, optimised reading of the RTL at a
+# lower proof effort) and failed, while on the same database it passed alone
+# and in the release run, which has no own checks beside it.
 signoff: finish
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT).status
-	scripts/own_checks.sh --run $(SIGNOFF_OUT) $(OWN_CHECKS) > $(SIGNOFF_OUT).own.log 2>&1 & \
-	  set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D run=$(RFE_FLOW_WORK) -j 8 --record --out $(SIGNOFF_OUT) \
-	  2>&1 | tee $(SIGNOFF_OUT).log; echo $$? > $(SIGNOFF_OUT).status; wait
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D run=$(RFE_FLOW_WORK) -j 8 --record --out $(SIGNOFF_OUT) \
+	  2>&1 | tee $(SIGNOFF_OUT).log; echo $$? > $(SIGNOFF_OUT).status
+	scripts/own_checks.sh --run $(SIGNOFF_OUT) $(OWN_CHECKS) > $(SIGNOFF_OUT).own.log 2>&1
 	scripts/own_checks.sh --summary $(SIGNOFF_OUT) $(OWN_CHECKS)
+
+# The command's rtl check alone on the final database, in a folder of its own
+# (see the rtl row of signoff/pending).
+rtl-alone:
+	signoff run $(SIGNOFF_CONFIG) -D run=$(RFE_FLOW_WORK) --only rtl -j 8 --out build/signoff/rtl-alone
 
 own-checks:
 	scripts/own_checks.sh $(SIGNOFF_OUT) $(OWN_CHECKS)

@@ -7,41 +7,38 @@ This document gives what that chip needs to place, supply, clock, time and
 test the block, and the views that are handed off with it. Function, ports
 and registers are in *Lecce-RFE specification* and *Lecce-RFE interface*.
 
-The block is not signed off. Every figure here comes from run r7, one
-uninterrupted ``make signoff`` from a clean clone of commit 61e31d7, or from
+The block is not signed off. Every figure here comes from run r12, one
+uninterrupted ``make signoff`` from a clean clone of commit 2ef0fed, or from
 the views that this run built from its final database (see the run record
-*Run r7: one uninterrupted make signoff from a clean checkout*). Run r7 ends
-SIGNOFF FAIL. Of its checks 23 pass, LVS and DRC among them, and the checks
-in the table below are open. The routing check fails as well, but only on a
-pending entry that has no failure left to cover. The router ended with no
-violation, and the routing check's own items pass. The project's own check of
-the core-domain clock skew fails too (see *Clocks*). Figures that rest on
-the SRAMs' typical-only timing views or on their stated powers are marked as
+*Run r12: one uninterrupted make signoff from a clean checkout*). Run r12
+ends SIGNOFF FAIL. Of its checks 24 pass, LVS and DRC among them, and the
+checks in the table below are open. The ``rtl`` check fails in that run as
+well, but passes on the same final database when run alone and in the
+release run (see the run record). The project's own check of the
+core-domain clock skew fails too (see *Clocks*). Figures that rest on the
+SRAMs' typical-only timing views or on their stated powers are marked as
 estimates. The figures are gathered from the run's folders by ``make
 integration-figures``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Open in run r7
+   * - Open in run r12
      - Worst
      - Limit
-   * - setup
-     - -20.0 ps at SS, on 1 endpoint
-     - 0 ps
    * - hold
-     - -12.6 ps at SS, -10.6 ps at TT and -13.1 ps at FF, on 10, 30 and
-       98 endpoints
+     - -3.1 ps at SS and TT on 1 endpoint, -5.6 ps at FF on 60 endpoints,
+       all inside the block
      - 0 ps
    * - clock arrival of the ``core_clk`` port registers away from the mean
        arrival (see *Clocks*)
-     - 87.9 ps at SS, 114 of the 744 port registers over the limit
+     - 69.1 ps at SS, 35 of the 743 port registers over the limit
      - 44.5 ps
    * - clock slew at the register clock pins
-     - 95.1 ps at TT, 26 pins over the limit
+     - 103.2 ps at TT, 50 pins over the limit
      - 60 ps
    * - slew at data pins
-     - 0.3252 ns at SS, 3 pins over the limit
+     - 0.3476 ns at SS on 2 pins, 0.3322 ns at FF on 18 pins
      - 0.32 ns
 
 Outline
@@ -88,7 +85,7 @@ measured along the edge from the die's lower left corner.
      - Ports
      - Edge
      - Layer
-     - Span (um, run r7)
+     - Span (um, run r12)
      - Pins
    * - pass-through in
      - ``pt_in_valid``, ``pt_in_data[255:0]``
@@ -134,8 +131,9 @@ measured along the edge from the die's lower left corner.
      - 92
 
 Inside its span each interface is in the order that the pin placer chose
-for run r7's placement, not in bit order, and the order changes from one
-layout to the next. The positions are taken from run r7's abstract. The two
+for run r12's placement, not in bit order, and the order changes from one
+layout to the next. The positions are taken from run r12's abstract, and
+they equal run r7's. The two
 halves of the pass-through bus do not face each other bit for bit
 (``pt_in_data[0]`` is at y 74.03 on the west edge, ``pt_out_data[0]`` at y
 101.20 on the east edge, and the two pins of one bit lie up to 39.46 um
@@ -207,18 +205,18 @@ Liberty view and its stated power (see *Power*).
 
    * - Rail
      - Budget
-     - Block, at its feed points (run r7)
+     - Block, at its feed points (run r12)
      - Left to the chip's grid and bumps
    * - ``VDD``
      - 3% (21.0 mV)
-     - 1.73% (12.1 mV)
-     - 1.27% (8.9 mV)
+     - 2.03% (14.2 mV)
+     - 0.97% (6.8 mV)
    * - ``VSS``
      - 3% (21.0 mV)
-     - 2.56% (17.9 mV)
-     - 0.44% (3.1 mV)
+     - 2.55% (17.9 mV)
+     - 0.45% (3.1 mV)
 
-The worst drop of both rails lies near (33.6, 143.4) um.
+The worst drop of both rails lies near (33.8, 121.0) um.
 
 The drop holds only if the chip's bumps land on these points. Bumps at
 other places, or fewer of them, change the block's share and need a new
@@ -238,25 +236,25 @@ typical Liberty view and a stated power.
    :header-rows: 1
 
    * - Part
-     - Power (mW, run r7)
+     - Power (mW, run r12)
    * - standard cells, internal
-     - 29.37
+     - 29.7
    * - standard cells, switching
-     - 17.66
+     - 17.8
    * - standard cells, leakage
-     - 0.47
+     - 0.5
    * - 4 x ``fakeram7_2048x39``, from the Liberty view (estimate)
-     - 12.63
+     - 12.6
    * - 6 x ``fakeram7_256x256``, from the Liberty view (estimate)
-     - 19.08
+     - 19.1
    * - 4 x ``fakeram7_2048x39`` at 3.0 mW each (stated, estimate)
-     - 12.00
+     - 12.0
    * - 6 x ``fakeram7_256x256`` at 5.0 mW each (stated, estimate)
-     - 30.00
+     - 30.0
    * - block
-     - 121.21
+     - 121.7
    * - four instances
-     - 485
+     - 487
 
 Clocks
 ------
@@ -266,7 +264,7 @@ Clocks
 
    * - Clock
      - Period
-     - Pin capacitance (SS, run r7)
+     - Pin capacitance (SS, run r12)
      - Domain
    * - ``core_clk``
      - 0.889 ns (1.125 GHz)
@@ -274,12 +272,12 @@ Clocks
      - datapath, memories, sequencer, register file, pass-through
    * - ``fab_clk``
      - 4.0 ns (250 MHz)
-     - 10.1 fF
+     - 17.0 fF
      - AHB-Lite slave and its half of the handshake
 
 The clocks are asynchronous to each other. Each is propagated from its pin
 through the block's own tree. The insertion delays below are those of run
-r7's sign-off timing in mode ``func``, taken midway between early and late
+r12's sign-off timing in mode ``func``, taken midway between early and late
 arrival at each register clock pin (18,753 of ``core_clk`` and 95 of
 ``fab_clk``, the SRAMs' clock pins left out).
 
@@ -293,42 +291,42 @@ arrival at each register clock pin (18,753 of ``core_clk`` and 95 of
      - Latest register (ps)
    * - ``core_clk``
      - SS
-     - 515.6
-     - 551.6
-     - 674.9
+     - 500.2
+     - 537.9
+     - 610.4
    * - ``core_clk``
      - FF
-     - 310.1
-     - 336.0
-     - 425.3
+     - 306.6
+     - 332.6
+     - 395.7
    * - ``fab_clk``
      - SS
-     - 158.1
-     - 172.8
-     - 183.8
+     - 127.2
+     - 144.4
+     - 159.3
    * - ``fab_clk``
      - FF
-     - 94.0
-     - 102.3
-     - 111.3
+     - 73.6
+     - 82.9
+     - 89.8
 
-The core-domain skew over the register and SRAM clock pins is 168.5 ps at
-SS in run r7 (``make check-clock-final``, late arrival with extracted
-parasitics, from 547.6 to 716.0 ps), against the specification's 80 ps, and
-is open. The fabric domain's is 28.1 ps.
+The core-domain skew over the register and SRAM clock pins is 114.8 ps at
+SS in run r12 (``make check-clock-final``, late arrival with extracted
+parasitics, from 532.9 to 647.7 ps), against the specification's 80 ps, and
+is open. The fabric domain's is 34.9 ps.
 
 Every port budget counts from the mean arrival at the block's registers (see
 *Port budgets*). The chip's tree therefore balances the block's clock pin
-as a sink whose insertion delay is that mean, 551.6 ps for ``core_clk`` and
-172.8 ps for ``fab_clk`` at SS, so that the chip's registers that talk to
+as a sink whose insertion delay is that mean, 537.9 ps for ``core_clk`` and
+144.4 ps for ``fab_clk`` at SS, so that the chip's registers that talk to
 the block are clocked with the block's mean register. The budgets hold only
-as far as the block's port registers are clocked near that mean. In run r7
-the ``fab_clk`` port registers lie within 14.7 ps of it at SS, but the
+as far as the block's port registers are clocked near that mean. In run r12
+the ``fab_clk`` port registers lie within 17.2 ps of it at SS, but the
 ``core_clk`` ones do not meet the sign-off's limit (see the table at the
 start of this document). The timing models fold the insertion into every
 arc, and give its range over every clock sink on their clock pins
-(``min_clock_tree_path`` and ``max_clock_tree_path``, 483.2 to 655.2 ps for
-a rising ``core_clk`` at SS and 296.8 to 419.8 ps at FF, without on-chip
+(``min_clock_tree_path`` and ``max_clock_tree_path``, 467.5 to 591.9 ps for
+a rising ``core_clk`` at SS and 292.8 to 390.6 ps at FF, without on-chip
 variation).
 
 Port budgets
@@ -342,10 +340,9 @@ that arrival. The block takes the rest of the cycle, less the clock
 uncertainty. Every minimum delay is 0. The block is built to meet hold for
 an input that changes at the mean arrival, and its outputs change no earlier
 than that arrival, so the hold time of the chip's capturing register is the
-chip's to meet. In run r7 the outputs keep at least 57.0 ps of hold slack at
-every corner, but two inputs miss hold among the open paths
-(``scan_in[3]`` by 3.3 ps at SS, and ``tone_ready`` by up to 2.7 ps at FF
-into eight ``tone_data`` registers). The budgets are set in
+chip's to meet. In run r12 the outputs keep at least 46.2 ps of hold slack at
+every corner (``scan_out[4]`` at FF), and no path from an input misses hold.
+The budgets are set in
 ``constraints/ports_*.tcl``.
 
 .. list-table::
@@ -461,7 +458,7 @@ with the views.
 
    * - Chains
      - Clock
-     - Length (flip-flops, run r7)
+     - Length (flip-flops, run r12)
      - Ports
    * - 0 to 14
      - ``core_clk``
@@ -509,7 +506,7 @@ The views are built from the final database of the layout
 ``constraints/`` by ``make views``, and checked against the design by
 ``make check-views``. ``make check-views-bad`` must see the check fail on
 spoiled copies. ``make signoff`` runs both among the project's own checks,
-and in run r7 the check passed and failed on the spoiled copies as it
+and in run r12 the check passed and failed on the spoiled copies as it
 should. No view is committed. By default they go to
 ``build/flow/views``, and another layout's views are built with ``make
 views RFE_FLOW_WORK=FOLDER VIEWS_OUT=FOLDER``.
@@ -572,8 +569,8 @@ arrival and slew measured at the pin with the 5 fF of the budgets, late in
 the model for setup and early in the ``_early`` model for hold. A timer that
 reads both, such as OpenSTA with ``read_liberty -max`` and ``-min``, takes
 each for its check. A timer that reads only the late model sees the
-outputs change up to 30.6 ps later at SS, and 17.5 ps at FF, than they can
-(``tone_valid`` in run r7's views), so its hold checks on the block's
+outputs change up to 31.1 ps later at SS, and 17.2 ps at FF, than they can
+(``scan_out[8]`` in run r12's views), so its hold checks on the block's
 outputs are optimistic by that much. Away from 5 fF, an output's delay
 follows the slope of its driver alone.
 
@@ -584,7 +581,7 @@ times every corner with one extraction.
 Build and check
 ~~~~~~~~~~~~~~~
 
-In run r7, ``make signoff`` built the views on the final database in 7
+In run r12, ``make signoff`` built the views on the final database in 7
 minutes, one step at a time with four threads a step (``VIEWS_THREADS`` at
 its default), and checked them in 2 minutes more. Each step's time is
 written to ``times.txt`` beside the views.
@@ -593,19 +590,19 @@ written to ``times.txt`` beside the views.
    :header-rows: 1
 
    * - Step
-     - Time (s, run r7)
+     - Time (s, run r12)
      - Peak memory (GB)
    * - netlist, abstract and extraction, one session
-     - 69
-     - 1.3
+     - 80
+     - 1.2
    * - timing model at SS, with the outputs measured
-     - 105
+     - 120
      - 2.1
    * - timing model at FF, with the outputs measured
-     - 108
+     - 107
      - 2.1
    * - constraints of mode ``func``
-     - 66
+     - 68
      - 2.5
    * - constraints of mode ``shift``
      - 63
@@ -614,7 +611,7 @@ written to ``times.txt`` beside the views.
      - under 1
      -
    * - check, flat timing at SS and at FF
-     - 52 and 47
+     - 50 and 48
      - 1.5
    * - check, the models in the wrapper at SS and at FF
      - 4 each
@@ -629,7 +626,7 @@ pins must equal the ports, and its supplies be supply pins. Its setup and
 hold slack at every port must lie within 3 ps of flat timing of the final
 netlist with its parasitics at the same corner, both timed in OpenSTA with
 an ideal clock at the clock pins, every input changing at the clock edge
-and 5 fF on every output. In run r7 the largest difference over the 1,706
+and 5 fF on every output. In run r12 the largest difference over the 1,706
 port checks of each corner was 0.0 ps.
 The early model must differ from the late one only in earlier outputs, and
 every output of the FF model must be faster than at SS. Each mode's
@@ -640,21 +637,21 @@ error.
 Limits of what was checked
 --------------------------
 
-* The block is not signed off, and every figure here is run r7's.
+* The block is not signed off, and every figure here is run r12's.
 * The SRAMs have one typical timing view, derated by 10% each way in the
   block's own timing, and stated powers. The block's internal timing
   through them, its power and its drop are therefore estimates.
 * The check compares the timing models with flat timing only at the port
   loads and input edges of the budgets, where the outputs' tables were
   measured. Other loads and slower input edges were not compared for run
-  r7's views.
+  r12's views.
 * ``lecce_rfe_max.spef`` and ``lecce_rfe_min.spef`` are one extraction, so
   no spread of the interconnect between corners is covered.
 * The abstract carries no antenna data, so the chip's antenna check does
   not see the nets that cross the block's edge.
 * The views' own check tests the abstract against the die of the flow's
   configuration, the pin sides of the floorplan check and the netlist's
-  ports, not against the GDS. LVS and DRC of the block pass in run r7's
+  ports, not against the GDS. LVS and DRC of the block pass in run r12's
   sign-off.
 * The static drop is valid only for bumps on the feed points above. It was
   analysed at TT with each SRAM at the power of its Liberty view and its

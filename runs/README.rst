@@ -286,6 +286,17 @@ of each run that decided something is listed below the table.
      - 0
      - 0 after 7 router passes (1 h 30 min, peak 42.1 GB); the command's DRC passes
      - 23,013 (sign-off figure)
+   * - r12
+     - 2ef0fed
+     - uninterrupted make signoff from a clean clone (SIGNOFF FAIL, 24 checks passed; rtl failed, passing alone and in the release run on the same database; slack, clocks, electrical open)
+     - 354.0 x 272.2
+     - 158,376 placed
+     - +5.3 (extracted, SS)
+     - 0
+     - -5.6 at FF, 60 endpoints, none at an SRAM input; -3.1 at SS and TT
+     - 0
+     - 0 after 7 router passes (52 min, peak 42.2 GB); the command's DRC passes
+     - 23,223 (sign-off figure)
 
 Records
 -------
@@ -344,3 +355,7 @@ Records
   clone with the gathered tree root and the port buffers in BUFx4; setup
   and port-register skew met, hold at FF, the rtl check's new failure, and
   the stage times.
+* ``r12_clean_run.rst``: one uninterrupted ``make signoff`` from a clean
+  clone with 20 ps more hold margin at the SRAM clock pins; no SRAM input
+  misses hold, the rtl check's failure traced to the command's course in the
+  whole run, the release run and the stage times.

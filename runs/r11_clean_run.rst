@@ -137,3 +137,7 @@ top level as ``lb_rd_en[0]$_SDFFE_PN0P_`` to ``[3]`` and
 RTL's registers are in ``u_load``; r7's synthesized netlist is no longer
 at hand to compare. The machine and its tool installation are new; which tool changed and how
 was not read. The check stays failed and is not on the pending list.
+
+Read later (record "Run r12"): the flip-flops stand in ``u_load``'s module
+of the synthesized netlist, not at its top level as written above, and the
+check passes alone on every database of run r12, the final one included.

@@ -3,8 +3,8 @@
 # --run runs each check's make target and writes its result to OUT.own/;
 # --summary writes OUT.summary with the verdict of the sign-off command and
 # a line for each check, and exits 1 if anything failed or did not run.
-# With neither, both, one after the other. make signoff runs the checks beside
-# the command and writes the summary once both have ended.
+# With neither, both, one after the other. make signoff runs the checks after
+# the command and then writes the summary.
 set -u
 mode=both
 case "${1:-}" in

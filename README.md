@@ -7,7 +7,7 @@ AHB-Lite register interface on its own clock, and a 256-bit downstream bus
 that passes through in two fixed stages. It is hardened flat on ASAP7 at
 1.125 GHz with ten SRAM macros, as the level and top module `lecce_rfe`.
 
-![layout of run r11 after detailed routing, M1 to M7 shown](doc/images/layout.png)
+![layout of run r12 after detailed routing, M1 to M7 shown](doc/images/layout.png)
 
 ## Status
 
@@ -17,94 +17,94 @@ SIGNOFF PASS counts. The RTL is frozen at commit 29efbef with its outline (see
 memories' bus lane and word in their wrappers, for the reason its message
 gives, with no change of latency.
 
-The figures below come from run r11 (`runs/r11_clean_run.rst`): one
-uninterrupted `make signoff` from a fresh clone of commit 8a62065, with
+The figures below come from run r12 (`runs/r12_clean_run.rst`): one
+uninterrupted `make signoff` from a fresh clone of commit 2ef0fed, with
 committed settings only, at 8 threads and with no swap file on the
-machine. The flow took 3 h 10 min to the final database (router 1 h 30 min,
-peak 42.1 GB) and the sign-off command 1 h 22 min with the own checks beside
-it, 4 h 32 min in all. The command ended SIGNOFF FAIL with 24 checks passed:
+machine. The flow took 1 h 53 min to the final database (router 52 min,
+peak 42.2 GB) and the sign-off command 45 min with the own checks beside
+it, 2 h 38 min in all. The command ended SIGNOFF FAIL with 24 checks passed:
 `rtl` failed, and `slack`, `clocks` and `electrical` are open. The own checks
 pass but for the core-domain skew. The command recorded `runs/signoff.csv`
-in that clone; the file here is that record. Figures marked r7, r5 or c1
-are from the earlier sign-off runs (`runs/r7_clean_run.rst`,
+in that clone; the file here is that record. The release bars
+(`make release`) ran on r12's layout afterwards; that run is recorded in
+`runs/r12_clean_run.rst` as well. Figures marked r11, r7, r5 or c1 are from
+the earlier sign-off runs (`runs/r11_clean_run.rst`, `runs/r7_clean_run.rst`,
 `runs/r5_clock_nets.rst`, `runs/c1_clean_signoff.rst`).
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| core clock, slow corner (SS, 5% OCV, 27 ps) | 889 ps | r11: setup +2.8 ps at SS in mode func, extracted; global routing read +20.1 ps. r7: -20.0 ps on 1 endpoint, c1: -149.4 ps on 491 | r11 sign-off command | met |
-| hold, every corner | 0 ps | r11: met at SS (+10.0 ps); -1.1 ps at TT on 2 endpoints inside `u_fft`; -13.0 ps at FF on 82 endpoints, the worst at SRAM inputs (`u_fft/tm_wr_data[84]` to `u_tm1/u_ram`). r7: -13.1 ps at FF on 98; c1: -139.0 ps | r11 sign-off command | open |
-| slew and capacitance | Liberty and SDC limits | r11: 3 pins over 0.32 ns at SS, worst 0.345 ns at `u_feq/coef_first[172]`; no capacitance miss. r7: 3 pins, worst 0.3252 ns; c1: 1,153 pins, worst 1.249 ns | r11 sign-off command | open |
+| core clock, slow corner (SS, 5% OCV, 27 ps) | 889 ps | r12: setup +5.3 ps at SS in mode func, extracted; global routing read +17.6 ps. r11: +2.8 ps; r7: -20.0 ps; c1: -149.4 ps on 491 | r12 sign-off command | met |
+| hold, every corner | 0 ps | r12: -3.1 ps at SS and TT on 1 endpoint inside `u_feq`; -5.6 ps at FF on 60 endpoints (26 in `u_split`, 23 in `u_feq`), none at an SRAM input. r11: -13.0 ps at FF on 82, the worst at SRAM inputs; c1: -139.0 ps | r12 sign-off command | open |
+| slew and capacitance | Liberty and SDC limits | r12: 2 pins over 0.32 ns at SS (worst 0.3476 ns at `u_fq2/_2129_/A1`, behind a hold buffer), 18 at FF in `u_fft` (worst 0.3322 ns), none at TT; no capacitance miss. r11: 3 pins, worst 0.345 ns; c1: 1,153 pins, worst 1.249 ns | r12 sign-off command | open |
 | drain of four lines after a symbol's last sample | at most 18,000 cycles | 15,362 cycles | bench `workload` | met |
-| bench runs on the RTL | all pass, at most 12 runs under 40 s | 12 runs (16 items) pass on r11 | r11 sign-off command | met |
-| power on the sustained workload | figure only | r11: 121.3 mW with the stated macro powers (r7: 121.2 mW) | r11 sign-off command | computed |
-| gate-level simulation | every run on both netlists from four starts | passes on the synthesized and the final netlist | r11 sign-off command | met |
-| mutants caught | bars of the sign-off command | both items pass; two survivors shown unobservable at the ports | r11 sign-off command | met |
-| coverage of lines and branches | 90% | 98.3% of lines, 98.1% of branches | r11 sign-off command | met |
-| RTL against the netlist, register by register | the `rtl` check | r11: fails, 4 of 6 items: 745 of 18,989 registers and 536 of 1,814 macro inputs differ, 98 RTL registers and 26 netlist registers without a partner (`u_load.lb_rd_en[0]` against the RTL's `lb_rd_en`); cause not read. r7: passed on the same RTL and synthesis script | r11 sign-off command | open |
-| size | limit file: 142,000 planned | 147,419 synthesized (at most 1.5 times the plan; the size check passes) | r11 sign-off command | met for the limit; about 2.9 times the 50,000 of the requirements |
-| equivalence, crossings, structure | proved | pass | r11 sign-off command | met |
-| starting utilization | 52% | r7: 53.8% (c1: 52.0%); not read in r11 | `make check-floorplan` | met |
+| bench runs on the RTL | all pass, at most 12 runs under 40 s | 12 runs (16 items) pass on r12 | r12 sign-off command | met |
+| power on the sustained workload | figure only | r12: 121.7 mW, 73.7 mW of it the stated macro powers (r11: 121.3 mW) | r12 sign-off command | computed |
+| gate-level simulation | every run on both netlists from four starts | passes on the synthesized and the final netlist | r12 sign-off command | met |
+| mutants caught | bars of the sign-off command | both items pass; two survivors shown unobservable at the ports | r12 sign-off command | met |
+| coverage of lines and branches | 90% | 98.3% of lines, 98.1% of branches | r12 sign-off command | met |
+| RTL against the netlist, register by register | the `rtl` check | r12 `make signoff`: fails, 4 of 6 items (745 registers and 536 macro inputs differ, after a second, optimised reading of the RTL); on the same final database it passes 7 of 7 alone (`make rtl-alone`) and in the release run. Pending row starting 'tool:' | r12 sign-off command, run alone and in the release run | open (tool) |
+| size | limit file: 142,000 planned | 147,419 synthesized (at most 1.5 times the plan; the size check passes) | r12 sign-off command | met for the limit; about 2.9 times the 50,000 of the requirements |
+| equivalence, crossings, structure | proved | pass | r12 sign-off command | met |
+| starting utilization | 52% | r12: 53.8% | `make check-floorplan` | met |
 | outline | 358.29 x 276.48 um die (goal `die_area_um2`) | 358.29 x 276.48 um, 99,060 um2; core 353.97 x 272.16 um, 1.30:1 | `flow/config.mk`; the goals pass | met |
-| SLVT share of cells | at most 32% | r11: 12.5% (19,580 SLVT) | `make check-vt` | met |
-| pins by edge | as the specification | 856 signal pins on their edges | r11, `make check-floorplan` | met |
-| signal layers M1 to M7, power on M8 and M9 only | as stated | signals M2 to M7, no signal on M8 or M9 | r11, `make check-floorplan` | met |
-| core-domain skew | at most 80 ps | r11: 135.8 ps (519.9 to 655.7 ps, extracted, SS, latest `u_feq/update_pair[508]`). r7: 168.5 ps; r5: 133.2 ps; c1: 264.0 ps on the stock tree | `make check-clock-final` | open |
-| clock slew and port-register skew | 60 ps at TT; 44.5 ps | r11: clock slew 94.8 ps at TT on 55 of 18,848 register clock pins (worst `u_ahb/hrdata[20]`); port-register skew 44.3 ps at SS, passes. r7: 95.1 ps on 26 pins; 87.9 ps, 114 over | r11 sign-off command | clock slew open, port skew met |
-| detailed routing | no violation | r11: 0 after the router's seventh pass (18,556 after the first), 1 h 30 min, peak 42.1 GB without swap; the command's routing items pass. r7: 0 in 48 minutes | r11 router and sign-off command | met |
-| static IR drop per rail | at most 3% | r11: 1.67% on VDD (11.7 mV), 2.62% on VSS (18.3 mV); r7: 1.73% on VDD, 2.56% on VSS. VSS is fed at 54 points to VDD's 63, none above y 240 um; the grid's straps and vias of the two rails are nearly equal in number (r11's floorplan). The rise of VSS from r5's 1.76% is not read | r11 sign-off command | met |
-| LVS | every pin and port on its database net | passes, 7 of 7 items | r11 sign-off command | met |
-| DRC | no class of error beyond a stock block's | passes on the drawn windows | r11 sign-off command | met on the drawn windows |
-| scan | 15 + 1 chains, shift simulation | 16 chains (18,838 flip-flops), restitched after the tree, shift on r11's final netlist | `make scan-shift` | met |
-| four-state reset simulation | no control output unknown after reset | passes on r11's final netlist | `make reset-sim` | met |
-| hand-off views and their check | LEF, Liberty at SS and FF, netlist, SPEF, SDC; check seen to fail once | built from r11's final database by `make signoff`; the check passes, and fails on a spoiled LEF and Liberty (`check-views-bad`) | `make views check-views check-views-bad` | built, release pending |
-| flow time | one uninterrupted run within about five hours | 4 h 32 min (r11; r7: 2 h 33 min, router 48 against 90 minutes, cause not read) | r11 | met |
+| SLVT share of cells | at most 32% | r12: 12.3% (19,530 SLVT) | `make check-vt` | met |
+| pins by edge | as the specification | 856 signal pins on their edges | r12, `make check-floorplan` | met |
+| signal layers M1 to M7, power on M8 and M9 only | as stated | signals M2 to M7, no signal on M8 or M9 | r12, `make check-floorplan` | met |
+| core-domain skew | at most 80 ps | r12: 114.8 ps (532.9 to 647.7 ps, extracted, SS, latest `u_feq/coef_landed[104]`). r11: 135.8 ps; r7: 168.5 ps; r5: 133.2 ps; c1: 264.0 ps on the stock tree | `make check-clock-final` | open |
+| clock slew and port-register skew | 60 ps at TT; 44.5 ps | r12: clock slew 103.2 ps at TT on 50 of 18,848 register clock pins (worst `u_feq/fq_wr_data[163]`); port-register skew 69.1 ps at SS on 35 of 743 (worst `u_tone_out/tone_exp[0]`). r11: 94.8 ps on 55 pins; 44.3 ps, passing | r12 sign-off command | open |
+| detailed routing | no violation | r12: 0 after the router's seventh pass (17,872 after the first), 52 min, peak 42.2 GB without swap; the command's routing items pass | r12 router and sign-off command | met |
+| static IR drop per rail | at most 3% | r12: 2.03% on VDD (14.2 mV), 2.55% on VSS (17.9 mV), both worst near x 33.8 um, y 121 um. r11: 1.67% and 2.62% | r12 sign-off command | met |
+| LVS | every pin and port on its database net | passes, 7 of 7 items | r12 sign-off command | met |
+| DRC | no class of error beyond a stock block's | passes on the drawn windows | r12 sign-off command | met on the drawn windows |
+| scan | 15 + 1 chains, shift simulation | 16 chains (18,838 flip-flops), restitched after the tree, shift on r12's final netlist | `make scan-shift` | met |
+| four-state reset simulation | no control output unknown after reset | passes on r12's final netlist | `make reset-sim` | met |
+| hand-off views and their check | LEF, Liberty at SS and FF, netlist, SPEF, SDC; check seen to fail once | built from r12's final database by `make signoff`; the check passes, and fails on a spoiled LEF and Liberty (`check-views-bad`) | `make views check-views check-views-bad` | built, release pending |
+| flow time | one uninterrupted run within about five hours | 2 h 38 min (r12; r11: 4 h 32 min on the same settings) | r12 | met |
 
 ## What is closed and what is open
 
-Closed in run r11: setup (+2.8 ps at SS, from r7's -20.0 ps) after the
-global-route stage's repair aims 20 ps inside; port-register skew (44.3 ps
-against 44.5 ps, from 87.9 ps) after the register tree's delay chain was
-gathered beside the gated tree's root at the end of the clock port's long
-net (commit 2925249); the router ends clean; and the whole flow with the
-sign-off command runs uninterrupted from a clean clone in 4 h 32 min on
-this machine without a swap file. The output port buffers are BUFx4
-(`BUFFER_PORTS_ARGS`), and the global-route stage takes back any that
-repair leaves on a hold cell. Marking them do-not-touch stopped repair in
-runs r9 and r10 (`runs/r9_ports_and_root.rst`).
+Closed in run r12: setup (+5.3 ps at SS); hold at the SRAM inputs, which
+r11 missed by up to 13 ps at FF, after the flow holds the SRAM clock pins
+20 ps further (commit 2ef0fed); the router ends clean in 52 minutes; and
+the whole flow with the sign-off command runs uninterrupted from a clean
+clone in 2 h 38 min without a swap file. The own checks pass but for the
+core-domain skew.
 
-Open, each in `signoff/pending` with its figure, but for `rtl`:
+Open, each in `signoff/pending` with its figure:
 
-* RTL against the netlist: the `rtl` check fails in r11 (745 registers and
-  536 macro inputs differ, 98 RTL registers without a partner) on the RTL
-  and synthesis script that passed it in r7. The netlist's register names
-  differ from r7's (`u_load.lb_rd_en[0]` to `[3]` against the RTL's
-  `lb_rd_en`). In r11's synthesized netlist these flip-flops stand at the
-  top level as `lb_rd_en[0]$_SDFFE_PN0P_` to `[3]` and
-  `line_held[0]$_SDFFE_PN0P_`, named after the top level's nets, while the
-  RTL's registers are in `u_load`. The machine and its tools are newly installed. Which tool
-  changed, and how, has not been read, so the check has no pending row.
-* Hold: -13.0 ps at FF on 82 endpoints and -1.1 ps at TT on 2. The worst
-  paths end at SRAM inputs, whose views are typical only. Global routing
+* RTL against the netlist (row starting 'tool:'): in r12's `make signoff`
+  the `rtl` check failed after a second, optimised reading of the RTL at a
+  lower proof effort, which names `u_load`'s register after the top level's
+  net (`lb_rd_en`) and finds no partner for the netlist's
+  `u_load.lb_rd_en[0]`, which keeps the RTL's own name. On the very same
+  final database the check passes 7 of 7 alone (`make rtl-alone`) and in
+  the release run, and it passes alone on every earlier database of r12;
+  `equiv` proves the final netlist equal to the synthesized one. In r12 the
+  own checks ran beside the command; `make signoff` now runs them after it.
+  Why the command takes the second course was not read.
+* Hold: -5.6 ps at FF on 60 short register paths in `u_split`, `u_feq` and
+  `u_fft`, and -3.1 ps at SS and TT on one path in `u_feq`. Global routing
   repairs hold to 10 ps on estimated wires. A 20 ps margin there did not
   converge (run r8a).
-* Electrical: 3 pins up to 25 ps over the 0.32 ns slew limit in `u_feq`,
-  after the global-route stage found none over 270 ps on estimated wires.
-* Clocks: core-domain skew 135.8 ps against 80 ps, and clock slew 94.8 ps
-  against 60 ps on 55 pins. Four attempts stand: the stock tree (c1,
-  264 ps), the balancing step with gates cloned beside their registers
-  (r5, 133.2 ps), clock nets on M4 to M7 (r7, 168.5 ps) and the gathered
-  root (r11, 135.8 ps). What limits it: the tree is balanced on estimated
-  wires, and routing puts detours on the branches that cross the macro
-  columns. On one database the `u_tone_out` registers arrive 10.6 ps after
-  the mean on the estimate and 39.0 ps after it when extracted
+* Electrical: 2 pins over the 0.32 ns slew limit at SS, behind a hold
+  buffer in `u_fq2`, and 18 at FF in `u_fft`, after the global-route stage
+  found none over 270 ps on estimated wires.
+* Clocks: core-domain skew 114.8 ps against 80 ps; clock slew 103.2 ps
+  against 60 ps on 50 pins; port-register skew 69.1 ps against 44.5 ps on
+  35 of 743 port registers, which r11 met at 44.3 ps with the same tree
+  scripts. Attempts at the skew: the stock tree (c1, 264 ps), the balancing
+  step with gates cloned beside their registers (r5, 133.2 ps), clock nets
+  on M4 to M7 (r7, 168.5 ps) and the gathered root (r11, 135.8 ps; r12,
+  114.8 ps). What limits it: the tree is balanced on estimated wires, and
+  routing puts detours on the branches that cross the macro columns. On
+  one database the `u_tone_out` registers arrive 10.6 ps after the mean on
+  the estimate and 39.0 ps after it when extracted
   (`runs/k1_clock_stages.rst`).
-* The router took 1 h 30 min in r11, against 48 to 55 minutes in r7, r8b
-  and k1, with the same course of violations. The cause has not been read.
-* The VSS drop (2.62%) passes. It stays above VDD's (1.67%). VSS has 54
-  feed points to VDD's 63, with none above y 240 um. Its rise from r5's
-  1.76% has not been read.
-* Release 1.0 waits for closure. `make release` has not been run on r11's
-  layout.
+* The VSS drop (2.55%) passes and stays above VDD's (2.03%). VSS has 54
+  feed points to VDD's 63, with none above y 240 um.
+* Release 1.0 waits for closure: `make release` on r12's layout ends
+  SIGNOFF FAIL on the open items above (26 checks pass, `rtl` among them),
+  and no tag is made. `doc/integration.rst` carries run r12's figures.
 * Size: 147,419 synthesized cells are about 2.9 times the requirements'
   50,000 (see *Size* in the specification).
 * Two surviving mutants are shown unobservable at the ports
@@ -150,6 +150,7 @@ as installed under `$FLOW_HOME` and `$PDK_ROOT`.
 | `make synth` ... `make place`, `make cts`, `make route`, `make finish` | the flow, each stage saved under `build/flow` |
 | `make signoff` | the flow to GDS, the sign-off command, the own checks and a summary |
 | `make release` | the sign-off command's release bars on the layout that `make signoff` built, into `build/signoff/release` |
+| `make rtl-alone` | the command's `rtl` check alone on the final database, into `build/signoff/rtl-alone` |
 | `make check-floorplan`, `check-clock-final`, `check-vt` | utilization, outline, pin sides, layers, core-domain skew, SLVT share |
 | `make scan-shift`, `make reset-sim` | the scan shift simulation and the four-state reset simulation |
 | `make place-report`, `make ir-drop`, `make layout-image` | reports of the placed design |
