@@ -137,14 +137,56 @@ worst path's capture clock ends in a leaf net of nine registers whose last
 wire adds 24.7 ps at FF with a slew of 75 ps at the register, the kind of
 leaf that the clock-slew item also finds in ``u_feq``.
 
+Clock slew and the late capture clocks
+--------------------------------------
+
+Two leaf nets, read after the run in OpenSTA on the final database with
+the command's parasitics:
+
+* ``clknet_1_0__leaf_u_feq/_45927__copy10`` (the clock-slew item's worst
+  pin, ``u_feq/fq_wr_data[163]``): one BUFx12 at (346, 190) um drives 7
+  registers from x 304 to 347 um and y 163 to 172 um and a load inverter,
+  over 20.4 fF of wire.
+* ``clknet_1_1__leaf_u_feq/_45926__copy1`` (the capture clock of the worst
+  hold path at FF, ``u_feq/update_pair[820]``): one BUFx12 at (250, 97) um
+  drives 9 registers from x 223 to 291 um, 23.8 fF of wire; the register at
+  x 291 um, 41 um from the buffer, takes the 24.7 ps wire delay and 75 ps
+  of slew at FF.
+
+Both are leaves below a copy of an inferred clock gate, whose registers
+share an enable but lie up to 68 um apart. The tree's leaf buffer stands
+at the gate's copy and reaches every register of the group with one
+wire; the wire of a leaf of nearby registers was not measured for
+comparison. Over the whole tree (a short script on the final database:
+each net that drives register clock pins, half-perimeter of its driver and
+registers), 1,712 of the 2,142 leaves span less than 20 um, 329 span 20 to
+40 um, 62 span 40 to 60 um and 39 span more, with 291 registers on them,
+36 of the 39 below gates of ``u_feq``;
+the two above span about 70 and 85 um. How many of the 50 clock-slew pins
+and of the 60 FF hold endpoints sit on the widest leaves was not counted.
+
 The slew misses
 ---------------
 
 At SS the two pins over the limit are the output of a hold buffer that
 the global-route stage inserted in ``u_fq2`` and its load. At FF, 18 pins
 in ``u_fft`` are 4 to 12 ps over 0.32 ns, while TT has none over (worst
-0.3138 ns); whether the stage's last slew repair sees the fast corner was
-not read.
+0.3138 ns).
+
+The nets, read after the run in OpenSTA on the final database with the
+command's FF constraints and parasitics:
+
+* The 18 FF pins are all loads of one net, ``u_fft/net18978``, which the
+  placement stage's repair buffered with ``place18979`` (BUFx10) and which
+  still has 72 loads (NAND2 and OAI21 inputs spread over 28 um): 60.6 to
+  82.3 fF of pins against 10.5 fF of wire. The load is almost all pin
+  capacitance, so the estimate after global routing saw nearly what
+  extraction sees, and the stage's last slew repair to 270 ps left the net
+  as it was. That repair therefore did not judge the fast corner's slew on
+  this net; why was not read.
+* The SS pair is ``u_fq2/net25945``: the hold buffer ``u_fq2/hold25946``
+  (HB4xp67) at (345, 240) um drives one AOI211 input at (306, 256) um over
+  17.5 fF of wire. The hold buffer stands 55 um from its load.
 
 The rtl check
 -------------
