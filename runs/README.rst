@@ -297,6 +297,28 @@ of each run that decided something is listed below the table.
      - 0
      - 0 after 7 router passes (52 min, peak 42.2 GB); the command's DRC passes
      - 23,223 (sign-off figure)
+   * - t13
+     - 2ef0fed
+     - global routing from r12's tree database with 16 ps of hold margin (trial)
+     - 354.0 x 272.2
+     - not read
+     - +20.03 (estimate)
+     - 0
+     - +16.00 (estimate); hold repair 2,068 s, stage 48 min
+     - not read
+     -
+     - not read
+   * - k2
+     - 2ef0fed
+     - clock tree from r12's placed database with gate copies down to groups of 4 (trial)
+     - 354.0 x 272.2
+     - not read
+     - not read
+     - not read
+     - tree stage's repair to +10.0; 11 leaves over 60 um against r12's 39
+     -
+     -
+     - not read
 
 Records
 -------
@@ -358,4 +380,6 @@ Records
 * ``r12_clean_run.rst``: one uninterrupted ``make signoff`` from a clean
   clone with 20 ps more hold margin at the SRAM clock pins; no SRAM input
   misses hold, the rtl check's failure traced to the command's course in the
-  whole run, the release run and the stage times.
+  whole run, the release run, the causes of the slew and clock-slew misses,
+  trials t13 (16 ps of hold margin at global routing) and k2 (gate copies
+  down to groups of 4) and the stage times.

@@ -268,3 +268,70 @@ it::
 The release bars fail on the three open groups, with the figures of the
 whole run; ``record`` holds them to ``runs/signoff.csv``. No release tag
 was made.
+
+Trials t13 and k2 on r12's databases
+------------------------------------
+
+Both ran after the run, from copies of its databases in folders of their
+own, with the flow of commit a6eae23 (for k2 with the group floor of
+``flow/cts_clone.tcl`` made settable as ``RFE_CLONE_LEAST``, default
+unchanged) and one setting given on the command line; neither went on to
+routing.
+
+**t13: 16 ps of hold margin at global routing.** ``make grt
+HOLD_SLACK_MARGIN=16`` from r12's tree database, at 8 threads. A first
+attempt was stopped by hand 31 minutes in, at the hold repair's iteration
+1,330, while its worst endpoint stood at -0.3 ps on
+``u_tone_out/tone_index[4]`` (r12's repair passed the same endpoint after
+850 iterations); the second attempt ran to the end::
+
+   [INFO RSZ-0046] Found 2718 endpoints with hold violations.
+       final |      12 |       2 |            0 |    +0.5% |  14.148 |   0.000 | u_tone_out/tone_line[0]$_SDFFE_PN0P_/D
+   Took 2068 seconds: repair_timing -setup_margin 20 -hold_margin 16 -repair_tns 100 -verbose
+   [INFO FLW-1063] after the global-routing step: setup 20.03 ps, hold 16.00 ps, slew 0, capacitance 0
+
+The stage took 47 min 57 s against r12's 24 min 55 s (hold repair 2,068 s
+against 714 s), and ended with setup at its 20 ps and hold at its 16 ps.
+r12's sign-off missed hold by at most 5.6 ps on paths that this stage had
+left at 8.2 ps or more, so 16 ps covers the gap seen in r12 if it stays the
+same; that is for the next whole run to show. The commit that carries this
+part of the record sets 16 ps in ``flow/pre_global_route.tcl``; the tree
+stage keeps 10 ps.
+
+**k2: gate copies down to groups of 4 registers.** ``make cts
+RFE_CLONE_LEAST=4`` from r12's placed database, at 6 threads (r12 ran at
+8). Leaves counted by the same short script on each tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r12 (least 16)
+     - k2 (least 4)
+   * - gate copies (FLW-1040)
+     - 293
+     - 489
+   * - leaves spanning more than 60 um
+     - 39, with 291 registers
+     - 11, with 22 registers
+   * - leaves spanning 40 to 60 um
+     - 62
+     - 39
+   * - balanced registers' mean arrival, estimate (FLW-0960)
+     - 605.7 ps
+     - 626.8 ps
+   * - leaf units from the mean after balancing, estimate (FLW-1000)
+     - 9.0 ps on average, worst 51.6 ps
+     - 10.3 ps on average, worst 60.6 ps
+   * - hold repair of the tree stage
+     - 5,527 endpoints, 7,280 buffers, +1.4% area
+     - 5,504 endpoints, 1,058 buffers, +1.4% area
+   * - stage time
+     - 13 min 45 s
+     - 11 min 50 s
+
+The wide leaves, the cause read above for the clock slew and the late
+capture clocks in ``u_feq``, are mostly gone. The estimate's worst leaf
+unit is 9 ps further from the mean, and what the change does to the
+routed clock slew and skew is for the next whole run to show. The same
+commit sets 4 as the flow's value in ``flow/cts_clone.tcl``.

@@ -84,8 +84,8 @@ Open, each in `signoff/pending` with its figure:
   Why the command takes the second course was not read.
 * Hold: -5.6 ps at FF on 60 short register paths in `u_split`, `u_feq` and
   `u_fft`, and -3.1 ps at SS and TT on one path in `u_feq`. Global routing
-  repairs hold to 10 ps on estimated wires. A 20 ps margin there did not
-  converge (run r8a).
+  repairs hold to 10 ps on estimated wires in r12; 16 ps is committed for
+  the next run. A 20 ps margin there did not converge (run r8a).
 * Electrical: 2 pins over the 0.32 ns slew limit at SS, behind a hold
   buffer in `u_fq2`, and 18 at FF in `u_fft`, after the global-route stage
   found none over 270 ps on estimated wires.
@@ -105,6 +105,12 @@ Open, each in `signoff/pending` with its figure:
 * Release 1.0 waits for closure: `make release` on r12's layout ends
   SIGNOFF FAIL on the open items above (26 checks pass, `rtl` among them),
   and no tag is made. `doc/integration.rst` carries run r12's figures.
+* Committed after r12 and not yet through a whole run: global routing
+  repairs hold to 16 ps instead of 10 (trial t13 on r12's tree database met
+  it, in 48 instead of 25 minutes), and clock gates are copied down to
+  groups of 4 registers instead of 16 (trial k2 on r12's placed database:
+  gated leaves wider than 60 um from 39 to 11). Both are recorded in
+  `runs/r12_clean_run.rst`; the figures above are r12's.
 * Size: 147,419 synthesized cells are about 2.9 times the requirements'
   50,000 (see *Size* in the specification).
 * Two surviving mutants are shown unobservable at the ports
