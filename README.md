@@ -87,8 +87,10 @@ Open, each in `signoff/pending` with its figure:
   repairs hold to 10 ps on estimated wires in r12; 16 ps is committed for
   the next run. A 20 ps margin there did not converge (run r8a).
 * Electrical: 2 pins over the 0.32 ns slew limit at SS, behind a hold
-  buffer in `u_fq2`, and 18 at FF in `u_fft`, after the global-route stage
-  found none over 270 ps on estimated wires.
+  buffer in `u_fq2` that stands 55 um from its load, and 18 at FF in
+  `u_fft`, all loads of one 72-load net whose capacitance is almost all
+  pins, after the global-route stage found none over 270 ps on estimated
+  wires. Why its last slew repair left the FF net was not read.
 * Clocks: core-domain skew 114.8 ps against 80 ps; clock slew 103.2 ps
   against 60 ps on 50 pins; port-register skew 69.1 ps against 44.5 ps on
   35 of 743 port registers, which r11 met at 44.3 ps with the same tree
@@ -99,7 +101,9 @@ Open, each in `signoff/pending` with its figure:
   routing puts detours on the branches that cross the macro columns. On
   one database the `u_tone_out` registers arrive 10.6 ps after the mean on
   the estimate and 39.0 ps after it when extracted
-  (`runs/k1_clock_stages.rst`).
+  (`runs/k1_clock_stages.rst`). The worst clock-slew pins, and the capture
+  clock of the worst hold miss, sit on gated leaves that span up to 85 um
+  (39 leaves over 60 um, 36 of them in `u_feq`).
 * The VSS drop (2.55%) passes and stays above VDD's (2.03%). VSS has 54
   feed points to VDD's 63, with none above y 240 um.
 * Release 1.0 waits for closure: `make release` on r12's layout ends
