@@ -182,8 +182,13 @@ command's FF constraints and parasitics:
   82.3 fF of pins against 10.5 fF of wire. The load is almost all pin
   capacitance, so the estimate after global routing saw nearly what
   extraction sees, and the stage's last slew repair to 270 ps left the net
-  as it was. That repair therefore did not judge the fast corner's slew on
-  this net; why was not read.
+  as it was. Read again on r12's global-route database with the flow's
+  constraints and placement parasitics (not the global-route estimate that
+  the stage used), the net carries 11.6 fF of wire and 60.6 to 82.3 fF of
+  pins at FF and none of its loads reads over 270 ps at either corner, while
+  extraction gives 10.5 fF of wire and 332 ps at FF. The load is the same
+  within 1 fF, so the difference lies in how the slew is computed or in the
+  slew at the buffer's input, which was not read.
 * The SS pair is ``u_fq2/net25945``: the hold buffer ``u_fq2/hold25946``
   (HB4xp67) at (345, 240) um drives one AOI211 input at (306, 256) um over
   17.5 fF of wire. The hold buffer stands 55 um from its load.

@@ -90,7 +90,8 @@ Open, each in `signoff/pending` with its figure:
   buffer in `u_fq2` that stands 55 um from its load, and 18 at FF in
   `u_fft`, all loads of one 72-load net whose capacitance is almost all
   pins, after the global-route stage found none over 270 ps on estimated
-  wires. Why its last slew repair left the FF net was not read.
+  wires. On the flow's estimate that net stays under 270 ps at FF with the
+  same load; where the estimate and extraction part was not read.
 * Clocks: core-domain skew 114.8 ps against 80 ps; clock slew 103.2 ps
   against 60 ps on 50 pins; port-register skew 69.1 ps against 44.5 ps on
   35 of 743 port registers, which r11 met at 44.3 ps with the same tree
