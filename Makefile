@@ -35,7 +35,8 @@ OWN_CHECKS = check-floorplan check-floorplan-bad check-clock-final check-clock-b
 # summary follows them. In run r12 they ran beside the command, and its rtl
 # check then took another course (a second, optimised reading of the RTL at a
 # lower proof effort) and failed, while on the same database it passed alone
-# and in the release run, which has no own checks beside it.
+# and in the release run. In run r13 they ran after it, and the rtl check
+# failed the same way, so running them beside it was not the cause.
 signoff: finish
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT).status

@@ -7,7 +7,8 @@ This document gives what that chip needs to place, supply, clock, time and
 test the block, and the views that are handed off with it. Function, ports
 and registers are in *Lecce-RFE specification* and *Lecce-RFE interface*.
 
-The block is not signed off. Every figure here comes from run r12, one
+These notes are those of release 1.0 (tag ``v1.0``), whose layout is run
+r12's. The block is not signed off. Every figure here comes from run r12, one
 uninterrupted ``make signoff`` from a clean clone of commit 2ef0fed, or from
 the views that this run built from its final database (see the run record
 *Run r12: one uninterrupted make signoff from a clean checkout*). Run r12

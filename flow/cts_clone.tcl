@@ -6,14 +6,7 @@
 # the same CLK, ENA and SE nets. Gates under gates go first, so that their
 # copies count where they end up.
 set ::rfe_clone_span 50.0
-# A group of fewer than twice this many loads is not split further, however
-# far it spreads. At 16, run r12 left 39 gated leaves spanning more than 60
-# um (291 registers, 36 of the leaves in u_feq); their long leaf wires carried
-# the worst clock slew (103 ps at TT) and the late capture clock of the worst
-# hold miss. At 4, on run r12's placed database (trial k2), 489 copies
-# instead of 293 left 11 such leaves with 22 registers, and the balanced
-# registers arrive 21 ps later on average. RFE_CLONE_LEAST sets it for a trial.
-set ::rfe_clone_least [expr {[info exists ::env(RFE_CLONE_LEAST)] ? $::env(RFE_CLONE_LEAST) : 4}]
+set ::rfe_clone_least 16
 
 proc rfe_load_centre {iterms} {
   set x 0

@@ -319,6 +319,61 @@ of each run that decided something is listed below the table.
      -
      -
      - not read
+   * - r13
+     - b73c804
+     - uninterrupted make signoff from a clean clone with t13's and k2's changes (SIGNOFF OPEN, 24 checks passed; rtl, slack, clocks, electrical open); both changes taken back
+     - 354.0 x 272.2
+     - 161,881 placed
+     - -8.1 (extracted, SS), 11 endpoints
+     - 0
+     - -16.1 at FF, 46 endpoints from tone_ready into u_tone_out; met at SS and TT
+     - 0
+     - 0 after 5 router passes (49 min, peak 42.6 GB); the command's DRC passes
+     - 23,713 (sign-off figure)
+   * - f1
+     - b73c804
+     - placement from r12's floorplan database with a fanout limit of 64 (trial)
+     - 354.0 x 272.2
+     - 155,309
+     - -56.4
+     - -0.596
+     - not read
+     - not read
+     - not routed
+     - not read
+   * - t14
+     - b73c804
+     - clock tree on f1's placement (trial; stopped after the tree)
+     - 354.0 x 272.2
+     - not read
+     - not read
+     - not read
+     - not read; 6,088 trim delay buffers, a gated leaf 106.7 ps late
+     -
+     -
+     - not read
+   * - t14a
+     - b73c804
+     - the clock tree trimmed on global-route parasitics, standalone on r12's global-route database (trial)
+     - 354.0 x 272.2
+     - not read
+     - not read
+     - not read
+     - not read; register clock spread 100.9 to 71.9 ps on the estimate
+     -
+     -
+     - not read
+   * - t15
+     - b73c804
+     - global routing from r13's tree database with that trim before the first repair (trial; stopped by EST-0104)
+     - 354.0 x 272.2
+     - not read
+     - not read
+     - not read
+     - not read; 12,423 delay buffers added by the trim
+     -
+     -
+     - not read
 
 Records
 -------
@@ -383,3 +438,11 @@ Records
   whole run, the release run, the causes of the slew and clock-slew misses,
   trials t13 (16 ps of hold margin at global routing) and k2 (gate copies
   down to groups of 4) and the stage times.
+* ``k3_clock_detours.rst``: clock wires estimated against extracted on
+  r12's final database, the detours round the FQ memory columns that the
+  global-route estimate sees, the slew of wide nets at FF, and trials f1,
+  t14, t14a and t15 (a fanout limit, and a trim of the tree on
+  global-route parasitics).
+* ``r13_clean_run.rst``: one uninterrupted ``make signoff`` from a clean
+  clone with 16 ps of hold margin at global routing and gate copies in
+  groups of 4; both made the layout worse and are taken back.

@@ -272,7 +272,9 @@ it::
 
 The release bars fail on the three open groups, with the figures of the
 whole run; ``record`` holds them to ``runs/signoff.csv``. No release tag
-was made.
+was made then. After run r13, which took back the two changes tried since,
+release 1.0 was tagged on this layout and this release run (record of run
+r13).
 
 Trials t13 and k2 on r12's databases
 ------------------------------------
