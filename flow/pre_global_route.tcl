@@ -11,6 +11,16 @@ source [file join $::env(RFE_FLOW) grt_layers.tcl]
 set ::env(SETUP_SLACK_MARGIN) 20
 set_max_transition 270 [current_design]
 
+# No net of more than 64 loads from this stage on. Run r12 missed slew at FF by
+# up to 12 ps on the far loads of one buffer's 72-load net in u_fft, through
+# 2.8 kOhm of M2 and M3 wire and via stacks, whose resistance the estimates
+# undercount; no net of 64 loads or fewer read over 280.5 ps there. Set in
+# the constraints from placement on (trial f1), the limit changed placement
+# and the tree stage left a gated leaf of u_regs 107 ps late (trial t14), so
+# it starts here, after the tree (run record "Clock detours at the memory
+# columns and the slew of wide nets").
+set_max_fanout 64 [current_design]
+
 # Repair after global routing legalizes its buffers with the placer's default
 # reach of 500 sites and 100 rows. In run r5 one of 723 hold buffers, for the
 # SRAM data inputs whose pins line the macros' edges, found no free site within

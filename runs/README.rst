@@ -374,6 +374,17 @@ of each run that decided something is listed below the table.
      -
      -
      - not read
+   * - t16
+     - 53e144c and the fanout limit
+     - global routing from r12's tree database with a fanout limit of 64 (trial)
+     - 354.0 x 272.2
+     - not read
+     - +20.08 (estimate)
+     - 0
+     - +8.02 (estimate); stage 42 min at 6 threads
+     - not read
+     - not routed
+     - not read
 
 Records
 -------
@@ -441,7 +452,7 @@ Records
 * ``k3_clock_detours.rst``: clock wires estimated against extracted on
   r12's final database, the detours round the FQ memory columns that the
   global-route estimate sees, the slew of wide nets at FF, and trials f1,
-  t14, t14a and t15 (a fanout limit, and a trim of the tree on
+  t14, t14a, t15 and t16 (a fanout limit, and a trim of the tree on
   global-route parasitics).
 * ``r13_clean_run.rst``: one uninterrupted ``make signoff`` from a clean
   clone with 16 ps of hold margin at global routing and gate copies in

@@ -5,8 +5,9 @@ Probes on run r12's databases (``runs/r12_clean_run.rst``), read with
 OpenROAD beside run r13, and trials: f1 (placement with a fanout limit),
 t14 (the tree stage on f1's placement), t14a (a trim of the clock tree on
 global-route parasitics, on r12's global-route database) and t15 (that
-trim inside the global-routing stage, on r13's tree database). None of
-these changes was in run r13.
+trim inside the global-routing stage, on r13's tree database), and t16 (a
+fanout limit at global routing, on r12's tree database, after release 1.0).
+None of these changes was in run r13.
 
 Clock wires: the estimate against extraction
 --------------------------------------------
@@ -200,3 +201,21 @@ next run sets the limit in the global-routing stage instead, after the
 tree, where the stage's repairs split the wide nets before the router; the
 flow's constraints stay without it. Trial t14 was stopped after the tree
 stage.
+
+Trial t16: the fanout limit at global routing
+---------------------------------------------
+
+After release 1.0, ``set_max_fanout 64`` went into
+``flow/pre_global_route.tcl`` (r12's flow otherwise). Trial t16 ran the
+global-routing stage with it from r12's tree database at 6 threads. The
+stage's first repair found 37 fanout violations and inserted 846 buffers in
+175 nets in 729 s (r12: 238 buffers in 140 nets); its timing repair took
+1,115 s. The stage ended::
+
+   [INFO FLW-1063] after the global-routing step: setup 20.08 ps, hold 8.02 ps, slew 0, capacitance 0
+
+against r12's setup 17.62 ps and hold 8.24 ps, in 42 min 12 s at 6 threads
+(r12: 24 min 54 s at 8). No signal net of its database has more than 64
+loads (r12's: 34). Whether the FF slew misses go is for the next whole run
+to show; the trial did not route.
+

@@ -107,7 +107,7 @@ Open, each in `signoff/pending` with its figure:
   2.8 kOhm of M2 and M3 wire and via stacks from the driver, which the
   estimates undercount; no net of 64 loads or fewer reads over 280.5 ps at
   FF (`runs/k3_clock_detours.rst`). A fanout limit of 64 at global routing
-  is the next run's fix.
+  is committed for the next run.
 * Clocks: core-domain skew 114.8 ps against 80 ps; clock slew 103.2 ps
   against 60 ps on 50 pins; port-register skew 69.1 ps against 44.5 ps on
   35 of 743 port registers, which r11 met at 44.3 ps with the same tree
@@ -138,6 +138,11 @@ Open, each in `signoff/pending` with its figure:
   `slack`, `clocks` and `electrical` (26 checks pass, `rtl` among them;
   `runs/r12_clean_run.rst`). `doc/integration.rst` carries run r12's
   figures. The work goes on after the release.
+* Committed after release 1.0 and not yet through a whole run: a fanout
+  limit of 64 from global routing on (`flow/pre_global_route.tcl`), for the
+  FF slew misses. Trial t16 on r12's tree database: 37 nets split, setup
+  +20.08 ps and hold +8.02 ps at the stage's end against r12's +17.62 and
+  +8.24 ps (`runs/k3_clock_detours.rst`).
 * Run r13 tried, after r12, hold repair to 16 ps at global routing and
   clock gates copied down to groups of 4 registers (trials t13 and k2).
   Both made the layout worse (`runs/r13_clean_run.rst`) and are taken back;
