@@ -982,13 +982,47 @@ proc rfe_balance_leaves {root_name tolerance rounds} {
 # sink gets delay buffers ahead of its buffer or gate, as many as fit without
 # passing the latest sink. Nets whose driver also feeds buffers are left
 # alone, since a delay there moves a whole subtree.
+#
+# In trial t18 (run r12's placement, gate copies split at the memories) one
+# of three lifted units hung on a longer net above and came 25 ps later than
+# before (710.3 to 735.8 ps), and the step then delayed 1,608 of 2,183 units
+# under that single sink with 1,845 buffers (trial t17 without that lift: 7).
+# A lift that leaves its unit later is therefore taken back while its old
+# feed still stands, and the floor counts from the last 0.1% of the sinks
+# rather than from the single latest one.
 proc rfe_trim {root_name width rounds} {
   set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set count 0
   set added 0
   set lifted 0
+  set undone 0
+  set lifts {}
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
+
+    # lifts that left their unit later go back to their old feed
+    if {$round == 1 && [llength $lifts] > 0} {
+      sta::worst_slack -max
+      set back 0
+      foreach lift $lifts {
+        lassign $lift pin feed_name before
+        set feed [[ord::get_db_block] findNet $feed_name]
+        if {$feed eq "NULL" || [rfe_driver $feed] eq "NULL"} {
+          continue
+        }
+        set after [rfe_unit_latest $pin]
+        if {$after ne "" && $after > $before} {
+          $pin disconnect
+          $pin connect $feed
+          incr back
+        }
+      }
+      set lifts {}
+      incr undone $back
+      if {$back > 0} {
+        estimate_parasitics -placement
+      }
+    }
 
     # units: leaf nets by the pin ahead of their driver, and SRAMs
     set units {}
@@ -1048,12 +1082,12 @@ proc rfe_trim {root_name width rounds} {
         set latest $late
       }
     }
-    set floor [expr {$latest - $width}]
+    set all [lsort -real $all]
+    set ceiling [lindex $all [expr {int(0.999 * [llength $all])}]]
+    set floor [expr {$ceiling - $width}]
 
     # late outliers
     if {$round == 0} {
-      set all [lsort -real $all]
-      set ceiling [lindex $all [expr {int(0.999 * [llength $all])}]]
       set changed 0
       foreach range $ranges {
         lassign $range pin early late
@@ -1074,6 +1108,8 @@ proc rfe_trim {root_name width rounds} {
         if {[llength [$feed getITerms]] == 1} {
           odb::dbInst_destroy $feed_driver
           odb::dbNet_destroy $feed
+        } else {
+          lappend lifts [list $pin [$feed getName] $late]
         }
         incr changed
         incr lifted
@@ -1107,5 +1143,29 @@ proc rfe_trim {root_name width rounds} {
     }
   }
   estimate_parasitics -placement
-  utl::info FLW 1022 "$lifted late units lifted, $added delay buffers added ahead of early leaf nets and SRAMs"
+  utl::info FLW 1022 "$lifted late units lifted ($undone taken back), $added delay buffers added ahead of early leaf nets and SRAMs"
+}
+
+# the latest register sink below a unit's pin (a gate's CLK or a buffer's A)
+proc rfe_unit_latest {pin} {
+  set inst [$pin getInst]
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set latest ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq "NULL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set arrival [rfe_pin_arrival $iterm]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  return $latest
 }

@@ -24,6 +24,9 @@ rfe_gather_root fab_clk
 source [file join $::env(RFE_FLOW) cts_gates.tcl]
 source [file join $::env(RFE_FLOW) cts_clone.tcl]
 
+# registers beyond a memory from their leaf buffer get a buffer of their own
+rfe_split_leaves
+
 rfe_hang_macros $rfe_macro_clocks
 
 # gates by delay buffers only, since the copies sit next to their registers
