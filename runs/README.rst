@@ -385,6 +385,39 @@ of each run that decided something is listed below the table.
      - not read
      - not routed
      - not read
+   * - t17
+     - 9710c0a and the gate copies split at the memories
+     - clock tree from r12's placement database (trial)
+     - 354.0 x 272.2
+     - not read
+     - -38.5 (estimate, a gate enable; r12's tree stage -27.9)
+     - not read
+     - +10.0 (estimate); 1,716 hold buffers; clock slew at TT on the global-route estimate 1 pin over 60 ps, worst 89.8 (r12's tree 77, worst 131.8)
+     - not read
+     - not routed
+     - not read
+   * - t18
+     - t17 and the builder's leaves split at the memories
+     - clock tree from r12's placement database (trial)
+     - 354.0 x 272.2
+     - not read
+     - -20.7 (estimate)
+     - not read
+     - +10.0 (estimate); 2,193 hold buffers; 1,845 trim delay buffers behind one lifted unit; clock slew on the same estimate none over 60 ps, worst 43.5
+     - not read
+     - not routed
+     - not read
+   * - t19
+     - 78d00a6
+     - clock tree from r12's placement database (trial)
+     - 354.0 x 272.2
+     - not read
+     - -38.5 (estimate)
+     - not read
+     - +10.0 (estimate); 1,786 hold buffers; 12 trim delay buffers; clock slew on the same estimate none over 60 ps, worst 38.4
+     - not read
+     - not routed
+     - not read
 
 Records
 -------
@@ -457,3 +490,6 @@ Records
 * ``r13_clean_run.rst``: one uninterrupted ``make signoff`` from a clean
   clone with 16 ps of hold margin at global routing and gate copies in
   groups of 4; both made the layout worse and are taken back.
+* ``k4_leaves_at_memories.rst``: where r12's clock slew misses sit (leaves
+  across the FQ memory columns and 70 um wide gate copies), the same pins on
+  the global-route estimate, and trials t17 to t19 of the tree stage.

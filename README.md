@@ -142,7 +142,14 @@ Open, each in `signoff/pending` with its figure:
   limit of 64 from global routing on (`flow/pre_global_route.tcl`), for the
   FF slew misses. Trial t16 on r12's tree database: 37 nets split, setup
   +20.08 ps and hold +8.02 ps at the stage's end against r12's +17.62 and
-  +8.24 ps (`runs/k3_clock_detours.rst`).
+  +8.24 ps (`runs/k3_clock_detours.rst`). And, for the clock slew misses,
+  clock gate copies split at the memories and down to 8 registers when
+  wider than 60 um, the builder's leaves split at the memories, and the
+  tree stage's trim taking back lifts that made their unit later
+  (`flow/cts_clone.tcl`, `flow/cts_balance.tcl`). r12's 50 misses sit on
+  leaves that cross an FQ memory column or span 70 um; on the global-route
+  estimate at TT, r12's tree has 77 pins over 60 ps and trial t19 none
+  (`runs/k4_leaves_at_memories.rst`).
 * Run r13 tried, after r12, hold repair to 16 ps at global routing and
   clock gates copied down to groups of 4 registers (trials t13 and k2).
   Both made the layout worse (`runs/r13_clean_run.rst`) and are taken back;
