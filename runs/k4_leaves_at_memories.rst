@@ -119,10 +119,78 @@ r12's database the same step read 100.9 ps before its changes (record
 above). The split thus does not narrow the core registers' spread on this
 estimate; it takes the leaves off the memories.
 
+The global-route trim, second version (trials t20 and t21)
+----------------------------------------------------------
+
+Read on t19's tree with the global-route estimate at SS, the latest units
+(gate copies of ``u_feq/_45927`` at 738 to 743 ps) hang below their gate
+copy, whose clock comes through three delay buffers (BUFx4, 26 to 29 ps
+each) that the tree stage's gate balancing had put there on the placement
+estimate, and above that through ``clkbuf_leaf_50_core_clk``, whose input
+wire from (239, 221) to (350, 171) um takes 80 ps on this estimate. The
+first version of ``flow/trials/grt_retrim.tcl`` looked for delay buffers
+right above a unit only, found none, and left these units.
+
+The second version walks up from each late unit, the latest first, and
+takes delay buffers that feed a single load anywhere on the way, nearest
+first, as long as the earliest register below each one stays above the
+mean less the half band; the units below a dropped buffer wait for the
+next round. Standalone on t19's tree (global route, then the trim; 2 to 3
+threads, 64 to 94 s for the trim):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trim
+     - Delay buffers
+     - Core registers at SS on the estimate
+   * - none
+     - -
+     - 640.9 to 743.3 ps (102.4 ps), mean 673.8 ps
+   * - first version, half band 36 ps, width 72 ps
+     - none dropped, none added
+     - 640.9 to 743.3 ps (102.4 ps)
+   * - second version, 36 and 72 ps
+     - 14 dropped
+     - 640.9 to 728.4 ps (87.5 ps)
+   * - second version, 30 and 64 ps
+     - 27 dropped, 3 added
+     - 649.6 to 728.4 ps (78.8 ps)
+
+The latest units left (``u_fft/_35091__copy1`` at 726 to 728 ps and
+``u_fq2/_1751__copy4`` at 721 to 724 ps) have no delay buffer anywhere
+above them.
+
+Hooked into the global-routing stage before its first repair (trial t20,
+the stage on t19's tree database at 6 threads, through a trial copy of the
+stage's hook), the trim read 643.6 to 761.2 ps and left 650.0 to 732.1 ps
+(82.1 ps), and the stage then stopped::
+
+   [INFO FLW-1093] global-route trim: 18753 sinks, mean 675.1 ps, 650.0 to 732.1 ps (82.1 ps); 18 delay buffers dropped, 3 added
+   [ERROR EST-0104] inconsistent parasitics state
+
+The same error followed the trim standalone when ``repair_design`` ran
+after it. The trim had destroyed each dropped buffer and its net with
+database calls; with the resizer's ``remove_buffers`` for the drops
+instead, ``repair_design`` ran to its end on the same database. Trial
+t21 repeated t20 with that change: the trim read the same 643.6 to 761.2
+ps, left 650.0 to 736.9 ps (86.8 ps; 18 delay buffers dropped, 3 added),
+and the stage ran to its end in 47.5 minutes at 6 threads::
+
+   [INFO FLW-1063] after the global-routing step: setup 20.23 ps, hold 3.32 ps, slew 0, capacitance 0
+
+the same figures as run r15's stage without the trim, whose hold repair
+also stopped at +3.3 ps (``RSZ-0064``) on paths into ``u_fft`` and
+``u_tone_out``. t21 was not routed.
+
 Decision
 --------
 
-The three changes of t19 are in the flow (commit 78d00a6) and go into run
-r15, a whole ``make signoff`` from a clean clone. They were judged on the
-tree stage and the global-route estimate only; timing after global routing
-and the sign-off figures come from r15.
+The three changes of t19 are in the flow (commit 78d00a6) and went into
+run r15, a whole ``make signoff`` from a clean clone
+(``runs/r15_clean_run.rst``): clock slew 40.4 ps at TT and port-register
+skew 36.5 ps at SS, both met, but the own check's core-domain skew read
+146.4 ps (r12: 114.8 ps). The second version of the global-route trim runs
+inside the stage (t21) and narrows the spread on the estimate; it stays in
+``flow/trials/`` until a whole run shows what it does to the extracted
+skew and to hold.

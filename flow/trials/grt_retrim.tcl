@@ -25,17 +25,24 @@
 #
 # Each leaf net or gate with registers only is one unit, as in rfe_trim
 # (flow/cts_balance.tcl). With the mean arrival of all registers m, a unit
-# with sinks after m + half loses delay buffers that feed it alone, as long
-# as its first sink stays after m - half less half a step. Then a unit whose
-# first sink falls before m - half, or more than width ps before the latest
-# sink if that is earlier, gets delay buffers ahead, as many as fit before
-# the latest sink. A late unit with no delay buffer of its own is left as it
-# is: taking its clock one buffer further up (trial t15) put the registers
-# behind a long wire later still, and the trim then delayed nearly all
-# others. SRAMs keep their lead. Changed nets are routed again incrementally
-# after each round. The new buffers' supply pins are left to the flow's next
-# global_connect: a global_connect inside the incremental route made the
-# step's later repair_design stop on EST-0104 (inconsistent parasitics state).
+# with sinks after m + half, the latest first, loses delay buffers on its way
+# up the tree: each one that feeds a single load, nearest first, as long as
+# the earliest register below that buffer stays after m - half less half a
+# step, until the unit's latest sink comes to m + half. A buffer above a
+# gate or a buffer serves all units below it, so once one is dropped the
+# units below it wait for the next round, on a fresh estimate. (The first
+# version took only delay buffers right above the unit; on trial t19's tree
+# the latest units, gate copies of u_feq/_45927 at 740 to 743 ps, had three
+# delay buffers above their gate copy and none of their own, and were left.)
+# Then a unit whose first sink falls before m - half, or more than width ps
+# before the latest sink if that is earlier, gets delay buffers ahead, as
+# many as fit before the latest sink. Taking a late unit's clock one buffer
+# further up (trial t15) put the registers behind a long wire later still,
+# and is not done. SRAMs keep their lead. Changed nets are routed again
+# incrementally after each round. The new buffers' supply pins are left to
+# the flow's next global_connect: a global_connect inside the incremental
+# route made the step's later repair_design stop on EST-0104 (inconsistent
+# parasitics state).
 
 proc rfe_retrim_sinks {root_name} {
   set units {}
@@ -77,6 +84,39 @@ proc rfe_retrim_sinks {root_name} {
   return $units
 }
 
+# the earliest register clock arrival below a tree instance (buffer or gate)
+proc rfe_retrim_below {inst} {
+  set name [$inst getName]
+  if {[info exists ::rfe_retrim_early($name)]} {
+    return $::rfe_retrim_early($name)
+  }
+  set master [[$inst getMaster] getName]
+  set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+  set earliest ""
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set load_master [[$load getMaster] getName]
+      set arrival ""
+      if {[[$load getMaster] isBlock]} {
+        continue
+      } elseif {[regexp {^(BUF|HB|ICG)} $load_master] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set arrival [rfe_retrim_below $load]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set arrival [rfe_pin_arrival $iterm]
+      }
+      if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+        set earliest $arrival
+      }
+    }
+  }
+  set ::rfe_retrim_early($name) $earliest
+  return $earliest
+}
+
 proc rfe_retrim_figures {units} {
   set sum 0.0
   set count 0
@@ -115,65 +155,97 @@ proc rfe_retrim {root_name half width rounds} {
     set moves {}
     set predicted {}
     global_route -start_incremental
-    foreach unit $units {
-      lassign $unit pin arrivals
+    array unset ::rfe_retrim_early
+    set touched {}
+    # latest units first, so that a shared delay buffer goes to the latest
+    set order [lsort -real -decreasing -index 2 [lmap unit $units {
+      list [lindex $unit 0] [lindex $unit 1] [tcl::mathfunc::max {*}[lindex $unit 1]]}]]
+    foreach unit $order {
+      lassign $unit pin arrivals late
       if {$pin eq "NULL"} {
         continue
       }
       set early [tcl::mathfunc::min {*}$arrivals]
-      set late [tcl::mathfunc::max {*}$arrivals]
-      if {$late > $high} {
-        # delay buffers that feed this unit alone, nearest first, each with
-        # the time it takes (the arrival at its input against the unit's)
-        set arrival [rfe_pin_arrival $pin]
-        set chain {}
-        set feed [$pin getNet]
-        while 1 {
-          set feed_driver [rfe_driver $feed]
-          if {$feed_driver eq "NULL" || ![string match clkdly_* [$feed_driver getName]]
-              || [llength [$feed getITerms]] != 2} {
-            break
-          }
-          set input [rfe_pin_arrival [$feed_driver findITerm A]]
-          if {$input eq "" || $arrival eq ""} {
-            break
-          }
-          lappend chain [list $feed_driver [expr {$arrival - $input}]]
-          set feed [[$feed_driver findITerm A] getNet]
+      if {$late <= $high} {
+        dict set predicted $pin $late
+        continue
+      }
+      # delay buffers on the way up that feed one load each, nearest first,
+      # each with the time it takes and the earliest register below it
+      set chain {}
+      set skip [dict exists $touched [[$pin getInst] getName]]
+      set below $pin
+      set feed [$pin getNet]
+      for {set level 0} {!$skip && $level < 16 && $feed ne "NULL" && [$feed getName] ne $root_name} {incr level} {
+        set feed_driver [rfe_driver $feed]
+        if {$feed_driver eq "NULL"} {
+          break
         }
-        set take 0
-        foreach link $chain {
-          set gain [lindex $link 1]
-          if {$early - $gain < $low - $step / 2} {
+        set master [[$feed_driver getMaster] getName]
+        if {![regexp {^(BUF|HB|ICG)} $master]} {
+          break
+        }
+        if {[dict exists $touched [$feed_driver getName]]} {
+          set skip 1
+          break
+        }
+        set input [$feed_driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+        if {[string match clkdly_* [$feed_driver getName]] && [llength [$feed getITerms]] == 2} {
+          set at_load [rfe_pin_arrival $below]
+          set at_input [rfe_pin_arrival $input]
+          if {$at_load eq "" || $at_input eq ""} {
             break
           }
-          incr take
-          if {$late - $gain <= $high} {
-            break
-          }
+          lappend chain [list $feed_driver [expr {$at_load - $at_input}] [rfe_retrim_below $feed_driver]]
         }
-        if {$take > 0} {
-          set upper [[[lindex $chain [expr {$take - 1}] 0] findITerm A] getNet]
-          $pin disconnect
-          $pin connect $upper
-          foreach link [lrange $chain 0 [expr {$take - 1}]] {
-            set buffer [lindex $link 0]
-            set net [[$buffer findITerm Y] getNet]
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-          }
-          incr dropped $take
-          set gain 0.0
-          foreach link [lrange $chain 0 [expr {$take - 1}]] {
-            set gain [expr {$gain + [lindex $link 1]}]
-          }
-          dict set predicted $pin [expr {$late - $gain}]
-          lappend moves [format "%s %.1f to %.1f ps, %d delay buffers dropped" [[$pin getInst] getName] $early $late $take]
-        } else {
-          lappend moves [format "%s %.1f to %.1f ps, left: %d delay buffers of its own" [[$pin getInst] getName] $early $late [llength $chain]]
+        set below $input
+        set feed [$input getNet]
+      }
+      if {$skip} {
+        lappend moves [format "%s %.1f to %.1f ps, left for the next round: shares the tree with a unit changed here" [[$pin getInst] getName] $early $late]
+        dict set predicted $pin $late
+        continue
+      }
+      set take 0
+      set gain 0.0
+      foreach link $chain {
+        lassign $link buffer link_gain below_early
+        if {$below_early eq "" || $below_early - $gain - $link_gain < $low - $step / 2} {
+          break
         }
+        incr take
+        set gain [expr {$gain + $link_gain}]
+        if {$late - $gain <= $high} {
+          break
+        }
+      }
+      if {$take > 0} {
+        foreach link [lrange $chain 0 [expr {$take - 1}]] {
+          set buffer [lindex $link 0]
+          set out_net [[$buffer findITerm Y] getNet]
+          set load_pin NULL
+          foreach iterm [$out_net getITerms] {
+            if {[$iterm isInputSignal]} {
+              set load_pin $iterm
+            }
+          }
+          # through the resizer: with the buffer and its net destroyed here
+          # directly, the stage's next repair_design stopped on EST-0104
+          # (trial t20, and standalone on t19's tree); with remove_buffers
+          # it ran
+          set load_inst [$load_pin getInst]
+          set load_term [[$load_pin getMTerm] getName]
+          remove_buffers [get_cells [$buffer getName]]
+          set load_pin [$load_inst findITerm $load_term]
+          # units below this load now arrive earlier than read this round
+          dict set touched [[$load_pin getInst] getName] 1
+        }
+        incr dropped $take
+        dict set predicted $pin [expr {$late - $gain}]
+        lappend moves [format "%s %.1f to %.1f ps, %d delay buffers dropped (%.1f ps)" [[$pin getInst] getName] $early $late $take $gain]
       } else {
         dict set predicted $pin $late
+        lappend moves [format "%s %.1f to %.1f ps, left: %d delay buffers above it, none that the earliest register below can spare" [[$pin getInst] getName] $early $late [llength $chain]]
       }
     }
 
