@@ -418,6 +418,50 @@ of each run that decided something is listed below the table.
      - not read
      - not routed
      - not read
+   * - r14
+     - 9710c0a
+     - make signoff from a clean clone with the fanout limit of 64 at global routing; flow uninterrupted, sign-off command and own checks stopped by hand beside r15 (slack and electrical read, 23 checks reported)
+     - 354.0 x 272.2
+     - not read
+     - -3.0 (extracted, SS), 3 endpoints
+     - not read
+     - -4.6 at FF, 35 endpoints; met at SS and TT
+     - 0
+     - 0 (56 min, peak 41.2 GB); DRC not read
+     - not read
+   * - t20
+     - 78d00a6 and the second global-route trim
+     - global routing from t19's tree database with the trim before the first repair (trial; stopped by EST-0104)
+     - 354.0 x 272.2
+     - not read
+     - not read
+     - not read
+     - not read; trim 18 buffers dropped, 3 added, spread 117.6 to 82.1 ps on the estimate
+     -
+     - not routed
+     - not read
+   * - t21
+     - t20 with the trim's drops through remove_buffers
+     - global routing from t19's tree database with that trim (trial)
+     - 354.0 x 272.2
+     - not read
+     - +20.23 (estimate)
+     - not read
+     - +3.32 (estimate); stage 47.5 min at 6 threads; trim 18 buffers dropped, 3 added, spread 117.6 to 86.8 ps on the estimate
+     - not read
+     - not routed
+     - not read
+   * - r15
+     - 78d00a6
+     - uninterrupted make signoff from a clean clone with the fanout limit and the tree changes of t19 (SIGNOFF FAIL, 24 checks passed; clocks failed on its stale pending row alone, rtl, slack, electrical open)
+     - 354.0 x 272.2
+     - 159,007 placed
+     - +1.7 inside, -1.4 on one output (extracted, SS)
+     - -0.001
+     - -14.1 at FF (119), -11.3 at TT (31), -9.8 at SS (16), from u_tm0/rd_data into u_split
+     - 0
+     - 0 (52 min, peak 41.2 GB); the command's DRC passes
+     - 23,295 (sign-off figure)
 
 Records
 -------
@@ -492,4 +536,11 @@ Records
   groups of 4; both made the layout worse and are taken back.
 * ``k4_leaves_at_memories.rst``: where r12's clock slew misses sit (leaves
   across the FQ memory columns and 70 um wide gate copies), the same pins on
-  the global-route estimate, and trials t17 to t19 of the tree stage.
+  the global-route estimate, trials t17 to t19 of the tree stage, and trials
+  t20 and t21 of the second global-route trim.
+* ``r14_fanout_run.rst``: the fanout limit through a whole flow; its
+  sign-off stopped by hand beside r15; FF slew gone, the SS slew pins
+  behind a hold buffer across the ``u_fq2`` memory.
+* ``r15_clean_run.rst``: one uninterrupted ``make signoff`` from a clean
+  clone with the fanout limit and the tree changes; clock slew and
+  port-register skew met, hold and core-domain skew worse.
