@@ -128,12 +128,16 @@ The own checks ran after the command (``make signoff``'s last step)::
                            (575.8 to 722.1 ps at SS, extracted; earliest u_regs/engine_line[1],
                            latest u_fq2/rd_data[214])
 
-and each ``-bad`` companion failed on its spoiled input as it should
-(``check-views`` was still running when this record was written). The
+``check-views`` passed on the hand-off views built from r15's final
+database, and each ``-bad`` companion failed on its spoiled input as it
+should. The own checks ended at 07:53:43 UTC, 3 h 42 min after the start. The
 latest register, ``u_fq2/rd_data[214]``, hangs below the gate copy
 ``u_fq2/_3762__copy2``, which the tree stage had fed through a delay buffer
 of 42 ps on the estimate (``clkdly_153``, read on t19's identical tree,
 record "Clock leaves across the memory columns"). r12's skew was 114.8 ps.
+
+The README's layout picture is r15's (``make layout-picture`` on its
+final database, 27 s).
 
 Decision
 --------

@@ -7,7 +7,7 @@ AHB-Lite register interface on its own clock, and a 256-bit downstream bus
 that passes through in two fixed stages. It is hardened flat on ASAP7 at
 1.125 GHz with ten SRAM macros, as the level and top module `lecce_rfe`.
 
-![layout of run r12 after detailed routing, M1 to M7 shown](doc/images/layout.png)
+![layout of run r15 after detailed routing, M1 to M7 shown](doc/images/layout.png)
 
 ## Status
 
@@ -69,7 +69,7 @@ c1 are from the earlier sign-off runs (`runs/r12_clean_run.rst`,
 | scan | 15 + 1 chains, shift simulation | 16 chains (18,838 flip-flops), restitched after the tree, shift on r15's and r12's final netlists | `make scan-shift` | met |
 | four-state reset simulation | no control output unknown after reset | passes on r15's and r12's final netlists | `make reset-sim` | met |
 | hand-off views and their check | LEF, Liberty at SS and FF, netlist, SPEF, SDC; check seen to fail once | built from r12's final database by `make signoff`; the check passes, and fails on a spoiled LEF and Liberty (`check-views-bad`) | `make views check-views check-views-bad` | met; released as 1.0 |
-| flow time | one uninterrupted run within about five hours | r15: 2 h 12 min to the final database, 62 min of sign-off command, own checks after it (beside run r14 for its first 95 minutes). 2 h 38 min (r12; r13: 3 h 40 min with the own checks after the command, its hold repair at global routing 45 min; r11: 4 h 32 min on r12's settings less the SRAM pins' margin) | r15, r12 | met |
+| flow time | one uninterrupted run within about five hours | r15: 2 h 12 min to the final database, 62 min of sign-off command, 29 min of own checks after it, 3 h 43 min in all (beside run r14 for its first 95 minutes). 2 h 38 min (r12; r13: 3 h 40 min with the own checks after the command, its hold repair at global routing 45 min; r11: 4 h 32 min on r12's settings less the SRAM pins' margin) | r15, r12 | met |
 
 ## What is closed and what is open
 
@@ -78,7 +78,8 @@ port-register skew (36.5 ps at SS, limit 44.5 ps), which no earlier run
 met together, and slew at FF (r12 had 18 pins). Closed in run r12 and kept
 since: the router ends clean within its bound (r15: 52 min, 41.2 GB), and
 the whole flow with the sign-off command runs uninterrupted from a clean
-clone without a swap file (r15: 3 h 14 min with the command). r12's setup
+clone without a swap file (r15: 3 h 14 min with the command, 3 h 43 min
+with the own checks after it). r12's setup
 of +5.3 ps came down to +1.7 ps inside the block in r15, with one output
 1.4 ps short. The own checks of r15 fail on the core-domain skew.
 
