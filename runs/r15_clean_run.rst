@@ -116,7 +116,8 @@ driving one load across the memory (record of r14).
 
 The rtl check failed as in r12 and r13 (745 of 18,989 registers and 536
 of 1,814 macro inputs differ, 98 RTL registers unpaired) after 2,956 s.
-It was not run alone on this database.
+Alone on r15's final database after the run (``make rtl-alone``, 07:54
+to 08:06 UTC) it passed 7 of 7 items in 669 s, as on r12's and r13's.
 
 The own checks ran after the command (``make signoff``'s last step)::
 

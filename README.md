@@ -52,7 +52,7 @@ c1 are from the earlier sign-off runs (`runs/r12_clean_run.rst`,
 | gate-level simulation | every run on both netlists from four starts | passes on the synthesized and the final netlist | r12 sign-off command | met |
 | mutants caught | bars of the sign-off command | both items pass; two survivors shown unobservable at the ports | r12 sign-off command | met |
 | coverage of lines and branches | 90% | 98.3% of lines, 98.1% of branches | r12 sign-off command | met |
-| RTL against the netlist, register by register | the `rtl` check | r15 `make signoff`: fails the same way (745 registers, 536 macro inputs). r12 `make signoff`: fails, 4 of 6 items (745 registers and 536 macro inputs differ, after a second, optimised reading of the RTL); on the same final database it passes 7 of 7 alone (`make rtl-alone`) and in the release run. r13 `make signoff`, with the own checks after the command: fails the same way; alone on r13's final database it passes 7 of 7 (649 s). Pending row starting 'tool:' | r12 sign-off command, run alone and in the release run | open (tool) |
+| RTL against the netlist, register by register | the `rtl` check | r15 `make signoff`: fails the same way (745 registers, 536 macro inputs); alone on r15's final database it passes 7 of 7 (669 s). r12 `make signoff`: fails, 4 of 6 items (745 registers and 536 macro inputs differ, after a second, optimised reading of the RTL); on the same final database it passes 7 of 7 alone (`make rtl-alone`) and in the release run. r13 `make signoff`, with the own checks after the command: fails the same way; alone on r13's final database it passes 7 of 7 (649 s). Pending row starting 'tool:' | r12 sign-off command, run alone and in the release run | open (tool) |
 | size | limit file: 142,000 planned | 147,419 synthesized (at most 1.5 times the plan; the size check passes) | r12 sign-off command | met for the limit; about 2.9 times the 50,000 of the requirements |
 | equivalence, crossings, structure | proved | pass | r12 sign-off command | met |
 | starting utilization | 52% | r15 and r12: 53.8% | `make check-floorplan` | met |
@@ -95,8 +95,9 @@ Open, each in `signoff/pending` with its figure:
   `equiv` proves the final netlist equal to the synthesized one. In r12 the
   own checks ran beside the command; in r13 they ran after it, and the
   check failed the same way, after its first course had run 35 minutes as
-  in r12. Why the command takes the second course in a whole run was not
-  read.
+  in r12. r15's `make signoff` failed it the same way again, and alone on
+  r15's final database it passes 7 of 7 (669 s). Why the command takes the
+  second course in a whole run was not read.
 * Hold: r15 -9.8 ps at SS, -11.3 ps at TT and -14.1 ps at FF (119
   endpoints), worst from the TM0 memory's read-data registers into
   `u_split`; global routing ended its repair at +3.3 ps on its estimate
