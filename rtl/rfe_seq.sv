@@ -146,9 +146,10 @@ module rfe_seq (
   // line state
   logic [3:0][7:0]  frame_count;
   logic [3:0][5:0]  symbol_count;
-  logic [3:0][7:0]  sync_value;
-  logic [3:0]       sync_reduce;
   logic [3:0][6:0]  sync_count;
+  logic [3:0][7:0]  sync_rest;
+  logic [3:0][7:0]  sync_divisor;
+  logic [3:0][1:0]  sync_step;
   logic [3:0]       sync_armed;
   logic [3:0][1:0]  probe_element;
   logic [3:0]       waiting;
@@ -212,19 +213,44 @@ module rfe_seq (
   end
 
   // counters and sync symbols
+  //
+  // At the copy of a sync symbol's record the counter takes (count + 1) mod
+  // PROBE_LEN, with the PROBE_LEN of the copy cycle. The remainder is formed
+  // by restoring division, two quotient bits a cycle: bits 7 and 6 in the
+  // copy cycle, the others on the remainder and divisor held from it. The
+  // counter keeps its old value until it takes the remainder three cycles
+  // after the copy, so it shows no other value, and a LINE_CFG write after
+  // the copy has no part in it. A SYNC_START load at a superframe strobe ends
+  // the steps.
+
+  // the dividend less the multiples of the divisor at bits high down to low
+  function automatic logic [7:0] reduce(input logic [7:0] dividend, input logic [7:0] divisor,
+                                        input int high, input int low);
+    logic [7:0] rest;
+
+    rest = dividend;
+    for (int k = high; k >= low; k--) begin
+      if ({7'd0, rest} >= ({7'd0, divisor} << k)) begin
+        rest = rest - 8'(divisor << k);
+      end
+    end
+    return rest;
+  endfunction
+
   for (genvar n = 0; n < 4; n++) begin : g_count
     logic [7:0] probe_length;
 
     assign probe_length = (line_probe_len[n] == 7'd0) ? 8'd128 : {1'b0, line_probe_len[n]};
-    assign sync_count[n] = sync_value[n][6:0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         frame_count[n] <= 8'd0;
         symbol_count[n] <= 6'd0;
         sf_seen[n] <= 1'b0;
-        sync_value[n] <= 8'd0;
-        sync_reduce[n] <= 1'b0;
+        sync_count[n] <= 7'd0;
+        sync_rest[n] <= 8'd0;
+        sync_divisor[n] <= 8'd0;
+        sync_step[n] <= 2'd0;
         sync_armed[n] <= 1'b0;
       end else begin
         if (sym_start[n] & sym_sf[n]) begin
@@ -238,8 +264,6 @@ module rfe_seq (
           symbol_count[n] <= symbol_count[n] + 6'd1;
         end
 
-        // the modulo is taken by repeated subtraction after the increment,
-        // because SYNC_START may lie beyond the probe length
         // a written start is loaded once, at the next superframe strobe
         if (sym_start[n] & sym_sf[n]) begin
           sync_armed[n] <= sync_start_write[n];
@@ -248,17 +272,28 @@ module rfe_seq (
         end
 
         if (sym_start[n] & sym_sf[n] & sync_armed[n]) begin
-          sync_value[n] <= {1'b0, line_sync_start[n]};
-          sync_reduce[n] <= 1'b0;
+          sync_count[n] <= line_sync_start[n];
+          sync_step[n] <= 2'd0;
         end else if (sync_advance[n]) begin
-          sync_value[n] <= sync_value[n] + 8'd1;
-          sync_reduce[n] <= 1'b1;
-        end else if (sync_reduce[n]) begin
-          if (sync_value[n] >= probe_length) begin
-            sync_value[n] <= sync_value[n] - probe_length;
-          end else begin
-            sync_reduce[n] <= 1'b0;
-          end
+          sync_rest[n] <= reduce({1'b0, sync_count[n]} + 8'd1, probe_length, 7, 6);
+          sync_divisor[n] <= probe_length;
+          sync_step[n] <= 2'd1;
+        end else begin
+          case (sync_step[n])
+            2'd1: begin
+              sync_rest[n] <= reduce(sync_rest[n], sync_divisor[n], 5, 4);
+              sync_step[n] <= 2'd2;
+            end
+            2'd2: begin
+              sync_rest[n] <= reduce(sync_rest[n], sync_divisor[n], 3, 2);
+              sync_step[n] <= 2'd3;
+            end
+            2'd3: begin
+              sync_count[n] <= 7'(reduce(sync_rest[n], sync_divisor[n], 1, 0));
+              sync_step[n] <= 2'd0;
+            end
+            default: ;
+          endcase
         end
       end
     end

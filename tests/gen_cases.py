@@ -690,8 +690,56 @@ def case_sync():
     # line 3 reloads SYNC_START at its second superframe strobe without a new write
     for n in range(4):
         c.read(line_reg(n, COUNTERS))
+
+    sync_counter_reduction(c, 4)
     c.end()
     return c
+
+
+def sync_counter_reduction(c, first_slot):
+    # The sync-symbol counter takes (count + 1) mod PROBE_LEN at the copy, with the PROBE_LEN of
+    # the record: SYNC_START above PROBE_LEN, one line, CE_LEN 0, one sample every two cycles.
+    cfg = line_cfg(1, 1, mu=0, sync_pos=0, ref_exp=9, probe_len=1)
+    c.write(CE_LEN, 0)
+    c.write(line_reg(0, LINE_CFG), cfg)
+
+    # 66 mod 1: every COUNTERS read from the last sample on shows 66 or 0
+    c.write(line_reg(0, SYNC_START), 66)
+    slot = c.add_slot([streams_for([("qam", 1500)], 0, 40)[0], [], [], []], sym=0x1, sf=0x1, rate=20)
+    if slot != first_slot:
+        raise ValueError("slot %d, %d expected" % (slot, first_slot))
+    c.send(slot + 1)
+    c.feed_to(slot, 4095)
+    before = c.model.read(line_reg(0, COUNTERS))[1]
+    c.wait_sample(slot, 4095)
+    after = c.model.read(line_reg(0, COUNTERS))[1]
+    if before >> 16 != 66 or after >> 16 != 0:
+        raise ValueError("model counter 0x%x before and 0x%x after the copy" % (before, after))
+    for _ in range(12):
+        c.bus(False, line_reg(0, COUNTERS), before, check=CHECK_EITHER, value=after, nowait=True)
+    c.emit(OP_BUS_WAIT)
+    c.wait_runs()
+    c.read(line_reg(0, COUNTERS), expect=("OKAY", after))
+
+    # 101 mod 1 with a write of PROBE_LEN 64 started in the first fabric cycle after the last
+    # sample: the counter ends at 0, and the next sync symbol takes element 0 (+1), not -1
+    c.write(line_reg(0, SYNC_START), 100)
+    for w, word in enumerate(probe_words([1] + [-1] * 127)):
+        c.write(probe_addr(0, w), word)
+    slot = c.add_slot([streams_for([("qam", 1500)], 0, 41)[0], [], [], []], sym=0x1, sf=0x1, rate=20)
+    c.send(slot + 1)
+    c.wait_sample(slot, 4095)
+    c.write(line_reg(0, LINE_CFG), line_cfg(1, 1, mu=0, sync_pos=0, ref_exp=9, probe_len=64))
+    c.wait_runs()
+    c.read(line_reg(0, COUNTERS), expect=("OKAY", 0))
+    slot = c.add_slot([streams_for([("qam", 1500)], 0, 42)[0], [], [], []], sym=0x1, sf=0x1, rate=20)
+    c.send(slot + 1)
+    c.wait_sent(slot + 1)
+    c.wait_runs()
+    c.read(line_reg(0, COUNTERS), expect=("OKAY", 1 << 16))
+    last = [s for s in c.model.runs if s.line == 0 and s.state == "done"][-2:]
+    if [s.record.probe for s in last] != [-1, 1] or not all(s.record.sync for s in last):
+        raise ValueError("model probe elements %s" % [s.record.probe for s in last])
 
 
 def case_core_reset():
