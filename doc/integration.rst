@@ -417,10 +417,16 @@ Either domain can be reset while the other runs.
    * - ``core_rst_n``
      - The datapath, sequencer, register file and core-ready level are
        cleared, and memory contents are undefined. Samples are ignored
-       while the reset is low, and ``tone_valid`` is low until the cycle
-       after it ends. The bus answers ERROR until the fabric side has seen
-       core-ready high again, a few cycles after the reset ends. The ingest
-       then waits for a ``frm_sym`` on each line.
+       while the core is in reset, and ``tone_valid`` is low until the
+       cycle after it ends. After ``core_rst_n`` falls, ``tone_valid`` can
+       stay high, and beats can be transferred, up to the third rising
+       edge of ``core_clk`` (the fourth when the pin falls close to an
+       edge). After ``core_rst_n`` rises, samples are taken from the cycle
+       that begins at the second rising edge of ``core_clk`` (the third
+       when the pin rises close to an edge). The bus answers ERROR until
+       the fabric side has seen core-ready high again, at most 24
+       ``fab_clk`` cycles after the reset ends. The ingest then waits for a
+       ``frm_sym`` on each line.
    * - ``fab_rst_n``
      - The bus interface is cleared. An access that the core had taken is
        completed, one it had not seen is dropped, and the bus answers
@@ -441,10 +447,11 @@ line-symbol leaves as 512 beats, or 1,024 on a sync symbol with errors (see
 
 ``pt_out_valid`` and ``pt_out_data`` equal ``pt_in_valid`` and
 ``pt_in_data`` of exactly two ``core_clk`` cycles before, in every cycle in
-which ``core_clk`` runs, whatever the resets, the mode or the traffic of the
-block. The two stages have no reset, so a reset of the block never breaks
-the downstream bus, and ``pt_out_valid`` is unknown until two cycles after
-the chip first drives ``pt_in_valid``.
+which ``core_clk`` runs in mode ``func``, whatever the resets or the traffic
+of the block. In mode ``shift`` the two stages are part of the scan chains.
+The two stages have no reset, so a reset of the block never breaks the
+downstream bus, and ``pt_out_valid`` is unknown until two cycles after the
+chip first drives ``pt_in_valid``.
 
 Scan
 ----

@@ -278,9 +278,10 @@ Pass-through bus
 
 ``pt_out_valid`` and ``pt_out_data`` equal ``pt_in_valid`` and
 ``pt_in_data`` of two ``core_clk`` cycles before, in every cycle in which
-``core_clk`` runs, whatever the resets, the hold or the mode ``func``
-traffic. The stages have no reset, so ``pt_out_valid`` is unknown until two
-cycles after ``pt_in_valid`` is first driven.
+``core_clk`` runs in mode ``func``, whatever the resets, the hold or the
+traffic. In mode ``shift`` the two stages are part of the scan chains. The
+stages have no reset, so ``pt_out_valid`` is unknown until two cycles after
+``pt_in_valid`` is first driven.
 
 AHB-Lite
 --------
@@ -309,8 +310,8 @@ A transfer with an ERROR response has no effect, except for one already
 taken by the core before a core reset fell (see *Resets* in the
 specification). Read data is valid in the last cycle of an OKAY read. After
 a fabric reset the slave answers ERROR until it sees the core-ready level
-high. In the first fabric cycle after either reset ends, ``ahb_hreadyout``
-is high and ``ahb_hresp`` low.
+high. In the first fabric cycle after either reset ends, with no transfer
+in its data phase, ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 
 Address map
 ~~~~~~~~~~~
@@ -349,7 +350,8 @@ Global registers
      - ``CE_LEN``
      - RW
      - 320
-     - [9:0] cyclic extension length in samples, all lines
+     - [9:0] cyclic extension length in samples, all lines; read at each
+       ``frm_sym``, so a write takes effect from the next symbol
    * - 0x08
      - ``FILL_VALUE``
      - RW
@@ -359,13 +361,19 @@ Global registers
      - ``STATUS``
      - RO
      - 0
-     - [3:0] fill busy by line, [4] output phase active, [5] transform
-       active, [6] load active
+     - [3:0] fill busy by line, [4] output phase active (the output phase
+       ends when its last beat has entered the tone output and its last
+       coefficient write-back is done), [5] transform active, [6] load
+       active. Bits 5 and 6 are high while a transform or a load runs, the
+       load of a symbol that is dropped included.
    * - 0x10
      - ``SYMBOLS``
      - RO
      - 0
-     - [31:0] line-symbols whose output phase has ended, wrapping
+     - [31:0] line-symbols whose output phase has ended, wrapping; the
+       output phase ends when its last beat has entered the tone output and
+       its last coefficient write-back is done, so with ``tone_ready`` low
+       the count can rise before the last beat is transferred
 
 Line registers
 ~~~~~~~~~~~~~~
@@ -410,7 +418,8 @@ sample of the line's next symbol to complete.
      - ``PARITY_COUNT``
      - RO
      - 0
-     - [15:0] line-buffer words read with a parity error, saturating
+     - [15:0] line-buffer words read with a parity error, saturating. A
+       dropped symbol counts no parity errors.
    * - 0x14
      - ``COUNTERS``
      - RO
@@ -466,7 +475,10 @@ follows.
        ends with ERROR and has no effect.
    * - bus write of a coefficient whose word the equalizer has not read
        yet in this line-symbol
-     - the equalizer reads the new value, and on a sync symbol updates it
+     - the equalizer reads the new value, and on a sync symbol updates it.
+       The equalizer reads the two words of a pair during the line-symbol's
+       output phase, at most 16 pairs before the pair whose beats are on
+       the link
    * - bus read of a coefficient in flight
      - while the output pipeline runs, waits for the write-back and returns
        the updated value. If the tone link stops the pipeline while the
@@ -481,12 +493,17 @@ follows.
    * - bus access to a coefficient of a line in its output phase, with
        ``tone_ready`` high
      - stops the line's output pipeline for the few cycles of the access
+   * - write of ``FILL_VALUE`` while a fill is pending or running
+     - each coefficient word takes the value that ``FILL_VALUE`` holds when
+       the fill writes that word
    * - coefficient fill while the line is in its output phase
      - the symbol is equalized with a mix of old and fill values, in an
        order that is free
    * - configuration write while a symbol of the line is being received
-     - takes effect for that symbol if the write is carried out before its
-       last sample is written, else for the next one
+     - takes effect for that symbol if the transfer ends before its last
+       sample, for the next one if its address phase comes after the last
+       sample, and for either when the transfer is in flight at the last
+       sample
    * - write to ``SYNC_START`` and ``frm_sf`` in the same cycle
      - the ``frm_sf`` loads the value of an earlier write, if one is
        waiting, and the new value is loaded at the following ``frm_sf``
@@ -494,10 +511,12 @@ follows.
      - the bit stays set
    * - access in the first cycle after a core reset ends
      - ERROR, because core-ready is still low; accesses succeed once the
-       fabric side has seen core-ready high, a few cycles later
+       fabric side has seen core-ready high, at most 24 ``fab_clk`` cycles
+       after the reset ends
    * - fabric reset during a write
      - the core completes a write that it has taken and drops one that it
        has not seen, so the addressed register or coefficient holds its old
        or its new value, and nothing else changes
    * - access in the first cycle after a fabric reset ends
-     - ERROR until the fabric side sees core-ready high, then normal
+     - ERROR until the fabric side sees core-ready high, at most 24
+       ``fab_clk`` cycles after the reset ends, then normal

@@ -199,11 +199,11 @@ line are read only in such cycles and mark that sample.
 * ``frm_sf`` with ``frm_sym`` marks the first symbol of a superframe.
 
 ``frm_tdd`` or ``frm_sf`` without ``frm_sym`` is ignored. After ``frm_sym``
-the ingest drops the first ``CE_LEN`` samples and keeps the next 4,096.
-Samples after the 4,096th are ignored until the next ``frm_sym``. A
-``frm_sym`` that comes before the 4,096th kept sample abandons the symbol in
-progress: it is not processed, and its buffer space is used again by the
-next symbol.
+the ingest drops the first ``CE_LEN`` samples, with ``CE_LEN`` as it stands
+at that ``frm_sym``, and keeps the next 4,096. Samples after the 4,096th
+are ignored until the next ``frm_sym``. A ``frm_sym`` that comes before the
+4,096th kept sample abandons the symbol in progress: it is not processed,
+and its buffer space is used again by the next symbol.
 
 Word packing
 ~~~~~~~~~~~~
@@ -229,9 +229,9 @@ its pending symbol. The ingest of the next symbol overwrites the pending
 symbol from its own word 682 (sample 2,046) onwards. When the ingest writes
 a word of the pending symbol that the load has not yet read, an overrun
 occurs: the pending symbol is dropped without tones, the line's sticky
-overrun bit is set and its overrun counter is incremented. A load that is in
-progress at that moment runs to its end, and the sequencer then releases the
-bank without a transform.
+overrun bit is set and its overrun counter is incremented, once for the
+symbol. A load that is in progress at that moment runs to its end, and the
+sequencer then releases the bank without a transform.
 
 Sequencer
 ---------
@@ -321,7 +321,8 @@ transform word occupies bits 32l+31 to 32l, with I in the upper half.
 The load also keeps the peak of the loaded symbol, the largest |I| or |Q|
 of its points (32,768 for the sample -2,048), for the shift of the first
 pass. A word with a parity error in any lane sets the line's sticky parity
-bit and increments its parity counter. Its samples are used as read.
+bit and increments its parity counter. Its samples are used as read. A
+dropped symbol counts no parity errors.
 
 Transform
 ---------
@@ -535,6 +536,8 @@ A coefficient access to a line whose fill is pending or running ends with
 ERROR, because the fill of a line takes 768 cycles or more. A fill word in
 flight waits for its write-back however long the tone link holds the
 pipeline, and the fill gives way to bus accesses of other lines meanwhile.
+Fills run one at a time, the lowest pending line first, so a fill that
+waits for a write-back also delays the fills queued behind it.
 
 Clocks, resets and modes
 ------------------------
@@ -608,7 +611,12 @@ asynchronous reset. The clock must run during reset.
 
 A core reset alone clears the datapath, the sequencer, the register file
 and the core-ready level. Memory contents are undefined after it. While the
-core is in reset ``tone_valid`` is low and samples are ignored. After it the
+core is in reset ``tone_valid`` is low and samples are ignored. After
+``core_rst_n`` falls, ``tone_valid`` can stay high, and beats can be
+transferred, up to the third rising edge of ``core_clk`` (the fourth when
+the pin falls close to an edge). After ``core_rst_n`` rises, samples are
+taken from the cycle that begins at the second rising edge of ``core_clk``
+(the third when the pin rises close to an edge). After the reset the
 ingest waits for a ``frm_sym`` of each line, and a line detects no sync
 symbol until it has seen ``frm_sf``. The core sets core-ready again only
 after its reset has ended and it has seen the request low. While the fabric
@@ -631,8 +639,10 @@ request falling, well inside the minimum fabric reset of four fabric
 cycles, so the fabric side does not take a stale core-ready after its
 reset.
 
-The pass-through stages have no reset and pass data whenever ``core_clk``
-runs, so a reset of this block never breaks the downstream bus.
+The pass-through stages have no reset and pass data in mode ``func``
+whenever ``core_clk`` runs, so a reset of this block never breaks the
+downstream bus. In mode ``shift`` the two stages are part of the scan
+chains.
 
 Modes and scan
 ~~~~~~~~~~~~~~

@@ -56,6 +56,7 @@ class Ingest:
     def reset(self):
         self.active = False
         self.count = 0
+        self.ce_len = 0
         self.samples = []
         self.words = []
         self.parity_words = []
@@ -75,6 +76,7 @@ class Ingest:
             events.append(("start", bool(tdd), bool(sf)))
             self.active = True
             self.count = 0
+            self.ce_len = ce_len
             self.samples = []
             self.words = []
             self.parity_words = []
@@ -82,8 +84,8 @@ class Ingest:
         if not self.active:
             return events
 
-        # CE_LEN is compared live, so a write during an extension acts at once
-        if self.count >= ce_len:
+        # CE_LEN as it stands at the symbol's frm_sym
+        if self.count >= self.ce_len:
             self.samples.append(value)
             kept = len(self.samples)
             if kept % 3 == 0 or kept == SYMBOL_SAMPLES:
