@@ -147,9 +147,9 @@ module rfe_seq (
   logic [3:0][7:0]  frame_count;
   logic [3:0][5:0]  symbol_count;
   logic [3:0][6:0]  sync_count;
-  logic [3:0][7:0]  sync_rest;
-  logic [3:0][7:0]  sync_divisor;
-  logic [3:0][1:0]  sync_step;
+  logic [3:0][6:0]  sync_rest;
+  logic [3:0][8:0]  sync_bits;
+  logic [3:0][6:0]  sync_length;
   logic [3:0]       sync_armed;
   logic [3:0][1:0]  probe_element;
   logic [3:0]       waiting;
@@ -216,31 +216,22 @@ module rfe_seq (
   //
   // At the copy of a sync symbol's record the counter takes (count + 1) mod
   // PROBE_LEN, with the PROBE_LEN of the copy cycle. The remainder is formed
-  // by restoring division, two quotient bits a cycle: bits 7 and 6 in the
-  // copy cycle, the others on the remainder and divisor held from it. The
-  // counter keeps its old value until it takes the remainder three cycles
-  // after the copy, so it shows no other value, and a LINE_CFG write after
-  // the copy has no part in it. A SYNC_START load at a superframe strobe ends
-  // the steps.
-
-  // the dividend less the multiples of the divisor at bits high down to low
-  function automatic logic [7:0] reduce(input logic [7:0] dividend, input logic [7:0] divisor,
-                                        input int high, input int low);
-    logic [7:0] rest;
-
-    rest = dividend;
-    for (int k = high; k >= low; k--) begin
-      if ({7'd0, rest} >= ({7'd0, divisor} << k)) begin
-        rest = rest - 8'(divisor << k);
-      end
-    end
-    return rest;
-  endfunction
-
+  // by restoring division, one dividend bit a cycle: the copy cycle holds
+  // count + 1 with a marker bit below it in sync_bits and the PROBE_LEN field
+  // in sync_length, and the eight cycles after it shift the bits into the
+  // partial remainder. The counter keeps its old value until it takes the
+  // remainder in the eighth, so it shows no other value, and a LINE_CFG
+  // write after the copy has no part in it. A SYNC_START load at a
+  // superframe strobe ends the steps.
   for (genvar n = 0; n < 4; n++) begin : g_count
-    logic [7:0] probe_length;
+    logic [7:0] divisor;
+    logic [7:0] trial;
+    logic [6:0] next_rest;
 
-    assign probe_length = (line_probe_len[n] == 7'd0) ? 8'd128 : {1'b0, line_probe_len[n]};
+    // the remainder stays below the divisor, at most 128, so it fits 7 bits
+    assign divisor = (sync_length[n] == 7'd0) ? 8'd128 : {1'b0, sync_length[n]};
+    assign trial = {sync_rest[n], sync_bits[n][8]};
+    assign next_rest = (trial >= divisor) ? 7'(trial - divisor) : trial[6:0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -248,9 +239,9 @@ module rfe_seq (
         symbol_count[n] <= 6'd0;
         sf_seen[n] <= 1'b0;
         sync_count[n] <= 7'd0;
-        sync_rest[n] <= 8'd0;
-        sync_divisor[n] <= 8'd0;
-        sync_step[n] <= 2'd0;
+        sync_rest[n] <= 7'd0;
+        sync_bits[n] <= 9'd0;
+        sync_length[n] <= 7'd0;
         sync_armed[n] <= 1'b0;
       end else begin
         if (sym_start[n] & sym_sf[n]) begin
@@ -273,27 +264,18 @@ module rfe_seq (
 
         if (sym_start[n] & sym_sf[n] & sync_armed[n]) begin
           sync_count[n] <= line_sync_start[n];
-          sync_step[n] <= 2'd0;
+          sync_bits[n] <= 9'd0;
         end else if (sync_advance[n]) begin
-          sync_rest[n] <= reduce({1'b0, sync_count[n]} + 8'd1, probe_length, 7, 6);
-          sync_divisor[n] <= probe_length;
-          sync_step[n] <= 2'd1;
-        end else begin
-          case (sync_step[n])
-            2'd1: begin
-              sync_rest[n] <= reduce(sync_rest[n], sync_divisor[n], 5, 4);
-              sync_step[n] <= 2'd2;
-            end
-            2'd2: begin
-              sync_rest[n] <= reduce(sync_rest[n], sync_divisor[n], 3, 2);
-              sync_step[n] <= 2'd3;
-            end
-            2'd3: begin
-              sync_count[n] <= 7'(reduce(sync_rest[n], sync_divisor[n], 1, 0));
-              sync_step[n] <= 2'd0;
-            end
-            default: ;
-          endcase
+          sync_rest[n] <= 7'd0;
+          sync_bits[n] <= {{1'b0, sync_count[n]} + 8'd1, 1'b1};
+          sync_length[n] <= line_probe_len[n];
+        end else if (sync_bits[n][7:0] == 8'b1000_0000) begin
+          // the marker has reached bit 7: the last dividend bit
+          sync_count[n] <= next_rest;
+          sync_bits[n] <= 9'd0;
+        end else if (sync_bits[n][7:0] != 8'd0) begin
+          sync_rest[n] <= next_rest;
+          sync_bits[n] <= {sync_bits[n][7:0], 1'b0};
         end
       end
     end
