@@ -32,11 +32,11 @@ OWN_CHECKS = check-floorplan check-floorplan-bad check-clock-final check-clock-b
   reset-sim reset-sim-bad scan-shift scan-shift-bad check-views check-views-bad
 
 # The own checks follow the command on the same final database, and the
-# summary follows them. In run r12 they ran beside the command, and its rtl
-# check then took another course (a second, optimised reading of the RTL at a
-# lower proof effort) and failed, while on the same database it passed alone
-# and in the release run. In run r13 they ran after it, and the rtl check
-# failed the same way, so running them beside it was not the cause.
+# summary follows them. The command's rtl check failed within the whole runs
+# r12, r13 and r15 after a second, optimised reading of the RTL, while it
+# passed alone on the same databases; in run r16 it passed within the whole
+# run. Running the own checks beside the command (r12) or after it (r13)
+# made no difference.
 signoff: finish
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT).status
@@ -46,7 +46,7 @@ signoff: finish
 	scripts/own_checks.sh --summary $(SIGNOFF_OUT) $(OWN_CHECKS)
 
 # The command's rtl check alone on the final database, in a folder of its own
-# (see the rtl row of signoff/pending).
+# (runs r12, r13 and r15 needed it: see their run records).
 rtl-alone:
 	signoff run $(SIGNOFF_CONFIG) -D run=$(RFE_FLOW_WORK) --only rtl -j 8 --out build/signoff/rtl-alone
 

@@ -462,6 +462,17 @@ of each run that decided something is listed below the table.
      - 0
      - 0 (52 min, peak 41.2 GB); the command's DRC passes
      - 23,295 (sign-off figure)
+   * - r16
+     - fe3b8fd
+     - uninterrupted make signoff from a clean clone, r15's flow with the sync-symbol counter change (SIGNOFF FAIL, 26 checks passed; electrical failed on its stale pending row alone, rtl passed, slack open)
+     - 354.0 x 272.2
+     - 158,444 placed
+     - -4.7 inside, -4.7 on one output (extracted, SS)
+     - -0.009
+     - -8.2 at FF (17), -6.7 at TT (2), -6.0 at SS (1, scan_in[0] into u_ingest0)
+     - 0
+     - 0 (46 min, peak 42.3 GB); the command's DRC passes
+     - 23,280 (sign-off figure)
 
 Records
 -------
@@ -544,3 +555,6 @@ Records
 * ``r15_clean_run.rst``: one uninterrupted ``make signoff`` from a clean
   clone with the fanout limit and the tree changes; clock slew and
   port-register skew met, hold and core-domain skew worse.
+* ``r16_clean_run.rst``: the sync-symbol counter change through one
+  uninterrupted ``make signoff``; electrical met and rtl passed in a whole
+  run, core-domain skew 99.0 ps, setup and hold missed by at most 8.2 ps.
